@@ -1,0 +1,268 @@
+.. ===========================================================================
+.. interface.rst : ports, registers, ring packets and bus behaviour
+.. ===========================================================================
+
+=============================
+Islander-EIS interface
+=============================
+
+1 Ports
+=======
+
+All ports are on ``clk`` except the ring ports, which are on ``ring_clk``.
+AXI4 signals that are not listed (lock, QoS, region, user) are not
+implemented. The port list follows.
+
+=====================  =====  =========  ========  ==========================================
+port                   dir    width      clock     function
+=====================  =====  =========  ========  ==========================================
+clk                    in     1                    core clock, 943 ps
+rst_n                  in     1          async     core reset, active low
+ring_clk               in     1                    ring clock, 10 ns
+ring_rst_n             in     1          async     ring reset, active low
+rd_axi_arid            out    4          clk       always 0
+rd_axi_araddr          out    32         clk       byte address of one source beat
+rd_axi_arlen           out    8          clk       always 0 (one beat)
+rd_axi_arsize          out    3          clk       always 4 (16 bytes)
+rd_axi_arburst         out    2          clk       always 1 (INCR)
+rd_axi_arcache         out    4          clk       always 4'b0011
+rd_axi_arprot          out    3          clk       always 0
+rd_axi_arvalid         out    1          clk
+rd_axi_arready         in     1          clk
+rd_axi_rid             in     4          clk       not used
+rd_axi_rdata           in     128        clk       twelve 10-bit samples
+rd_axi_rresp           in     2          clk       non-zero sets STATUS.RD_ERROR
+rd_axi_rlast           in     1          clk       not used (single beats)
+rd_axi_rvalid          in     1          clk
+rd_axi_rready          out    1          clk
+wr_axi_awid            out    4          clk       always 0
+wr_axi_awaddr          out    32         clk       byte address of the first beat
+wr_axi_awlen           out    8          clk       beats minus one, 0 to 3
+wr_axi_awsize          out    3          clk       always 4
+wr_axi_awburst         out    2          clk       always 1 (INCR)
+wr_axi_awcache         out    4          clk       always 4'b0011
+wr_axi_awprot          out    3          clk       always 0
+wr_axi_awvalid         out    1          clk
+wr_axi_awready         in     1          clk
+wr_axi_wdata           out    128        clk
+wr_axi_wstrb           out    16         clk
+wr_axi_wlast           out    1          clk
+wr_axi_wvalid          out    1          clk
+wr_axi_wready          in     1          clk
+wr_axi_bid             in     4          clk       not used
+wr_axi_bresp           in     2          clk       non-zero sets STATUS.WR_ERROR
+wr_axi_bvalid          in     1          clk
+wr_axi_bready          out    1          clk
+imu_valid              in     1          clk
+imu_ready              out    1          clk
+imu_data               in     128        clk       IMU sample (section 4)
+ring_in_valid          in     1          ring_clk
+ring_in_data           in     8          ring_clk
+ring_out_valid         out    1          ring_clk
+ring_out_data          out    8          ring_clk
+scan_en                in     1                    scan shift enable, 0 in functional mode
+scan_in                in     8                    scan chain inputs
+scan_out               out    8                    scan chain outputs
+=====================  =====  =========  ========  ==========================================
+
+The top module has one parameter, ``LANES`` (3 to 6), and a second one,
+``RING_NODE_ID``, the node address on the register ring (default 8'h5A).
+
+2 Registers
+===========
+
+The registers are 32 bits wide and live in the clk domain. The ring reaches
+them one register per packet (section 3). Every programming register is copied
+into a shadow copy when ``CONTROL.START`` is accepted, so a write during a pass
+changes the register but not the pass. Bits that the table does not name read
+as zero and ignore writes. Indices 23 to 31 read as zero, and writes to them
+are accepted and ignored. The register map follows.
+
+=====  ================  ====  ==========  ===================================================
+index  name              type  reset       fields
+=====  ================  ====  ==========  ===================================================
+0      ID                RO    0x45495301  block identity and version
+1      CONTROL           WO    0           bit 0 START, bit 1 ABORT (write 1 to act)
+2      STATUS            RO,   0x40        bit 0 BUSY, bit 1 SWEEP, bit 2 ABORTING, bit 3 DONE,
+                         W1C               bit 4 RD_ERROR, bit 5 WR_ERROR, bit 6 IDLE,
+                                           bit 7 ABORTED
+3      SRC_BASE          RW    0           byte address; bits 3:0 read as zero
+4      SRC_PITCH         RW    0           bytes from row to row; bits 3:0 read as zero
+5      SRC_SIZE          RW    0           bits 12:0 width W, bits 28:16 height H
+6      DST_BASE          RW    0           byte address; bits 3:0 read as zero
+7      DST_PITCH         RW    0           bytes from row to row; bits 3:0 read as zero
+8      DST_SIZE          RW    0           bits 12:0 width OW, bits 28:16 height OH
+9      PLANE             RW    0           bits 1:0, 0 for Y, 1 for Cb, 2 for Cr
+10     SCALE             RW    0x10000     bits 16:0, unsigned Q.16
+11     CENTER_X          RW    0           signed Q.16, 0 to 2^29 - 1
+12     CENTER_Y          RW    0           signed Q.16, 0 to 2^29 - 1
+13     ROLL_CTRL         RW    0           bit 0 MANUAL; bit 1 RESTART (write 1, reads 0)
+14     ROLL_MANUAL       RW    0           bits 19:0, binary angle
+15     ROLL_OFFSET       RW    0           bits 19:0, binary angle
+16     ALPHA             RW    0x0400      bits 15:0, unsigned Q0.16
+17     GYRO_K            RW    0           bits 15:0, 2^-44 radian per LSB per tick
+18     RATE_K            RW    0           bits 15:0, 2^-28 binary angle per LSB per tick
+19     HIST_DECIMATION   RW    0           bits 3:0
+20     FRAME_T0          RW    0           timestamp of source row 0
+21     ROW_TIME          RW    0           bits 23:0, ticks per luma row in Q.8
+22     ROLL              RO    0           bits 19:0, roll of the latest IMU beat
+=====  ================  ====  ==========  ===================================================
+
+STATUS bits behave as follows. ``BUSY`` is set from an accepted START until the
+last write response of the pass, or until an abort completes. ``SWEEP`` is set
+while the tag sweep runs. ``ABORTING`` is set from an accepted ABORT until the
+abort completes. ``DONE`` is set when a pass completes and ``ABORTED`` when an
+abort completes. ``RD_ERROR`` and ``WR_ERROR`` are set by a response other than
+OKAY. These four sticky bits clear when 1 is written to them, and all four
+clear when START is accepted. ``IDLE`` is 1 when none of BUSY, SWEEP and
+ABORTING is set.
+
+Requests that meet on one resource are resolved as follows.
+
+* A START while BUSY, SWEEP or ABORTING is set is ignored.
+* An ABORT while BUSY is clear is ignored. A write with both START and ABORT
+  set acts as ABORT alone.
+* A START is accepted only once the sweep that follows a reset has ended. A
+  START that arrives during that sweep is ignored.
+* ``ROLL_CTRL.RESTART`` takes effect on the next IMU beat, which starts the
+  filter afresh. It clears the history.
+* A write to a RO register, or to the ID, is accepted and changes nothing.
+* Two ring accesses never overlap, because the ring carries one packet at a
+  time (section 3).
+
+3 Register ring
+===============
+
+3.1 Packets
+-----------
+
+The ring is a daisy chain of nodes on ``ring_clk``. A packet is six bytes sent
+on consecutive cycles with ``ring_in_valid`` high, followed by at least one
+cycle with ``ring_in_valid`` low. The ring master sends one packet at a time and
+waits for it to come back before it sends the next. The packet format follows.
+
+====  ============================================================
+byte  content
+====  ============================================================
+0     node address
+1     bit 7 WRITE, bit 6 RESPONSE, bit 5 REFUSED, bits 4:0 index
+2-5   data, least significant byte first
+====  ============================================================
+
+A request has RESPONSE and REFUSED clear. For a read the data bytes are
+ignored.
+
+3.2 Node behaviour
+------------------
+
+The node stores a whole packet and then forwards it. A packet whose address is
+not ``RING_NODE_ID``, or whose RESPONSE bit is set, leaves unchanged. A request
+addressed to the node becomes a response. RESPONSE is set, REFUSED tells whether
+the access was refused, and the data bytes carry the register value for a read
+and the written value for a write. The response leaves as six bytes with
+``ring_out_valid`` high, then ``ring_out_valid`` falls for at least one cycle.
+
+The node starts to take a packet only on a byte whose ``ring_in_valid`` follows
+a cycle with ``ring_in_valid`` low. A packet that ends before its sixth byte is
+dropped, bytes after the sixth are ignored until ``ring_in_valid`` falls, and
+bytes that arrive while the node holds or sends a packet are ignored.
+
+3.3 Crossing into clk
+---------------------
+
+A request passes to the clk domain by a four-phase handshake, with its index
+and data held until the answer returns. The clk side acts on a request only
+when it has seen the request low since its own reset ended. An access is
+refused when the clk domain is, or has just been, in reset. A refused access
+has no effect on any register.
+
+4 IMU stream
+============
+
+The IMU stream is a valid and ready interface of one 128-bit beat per sample.
+A beat is transferred in a cycle with both ``imu_valid`` and ``imu_ready``
+high. The beat layout follows.
+
+=======  ====================================
+bits     field
+=======  ====================================
+15:0     accelerometer x, signed
+31:16    accelerometer y, signed
+47:32    accelerometer z, signed
+63:48    gyro x, signed
+79:64    gyro y, signed
+95:80    gyro z, signed
+127:96   timestamp, ticks
+=======  ====================================
+
+``imu_ready`` is high when the two-entry buffer has room and the clk domain is
+out of reset.
+
+5 AXI4 masters
+==============
+
+5.1 Reads
+---------
+
+Each read is one beat of 16 bytes (``arlen`` 0, ``arsize`` 4), with ``arid``
+0, so the interconnect returns the beats in order. At most 64 reads are
+outstanding. Reads are issued tile by tile, tile rows in order, along the
+path of the output groups. ``rd_axi_rready`` is low during reset and while the
+fill path is full. A read beat with a response other than OKAY is written to
+the cache like any other and sets ``STATUS.RD_ERROR``.
+
+5.2 Writes
+----------
+
+Each output tile row inside the output plane is one burst of one to four beats
+(section 7 of :doc:`specification`). The address of a burst is issued before
+or with its first data beat, and data beats follow in burst order with no
+other burst's beats between them. Bursts are issued in tile order, and rows in
+order inside a tile. At most 16 bursts are outstanding without a write
+response. ``wr_axi_bready`` is high except during reset.
+
+5.3 Abort
+---------
+
+An AXI master cannot drop a transaction that the interconnect has accepted.
+On an accepted ABORT the block stops issuing read and write addresses. Every
+write burst whose address has been accepted is completed, and the beats that
+had not yet been sent carry ``wstrb`` zero. Every outstanding read beat and
+write response is taken and discarded. The block then clears ``BUSY`` and
+``ABORTING``, sets ``ABORTED``, and reports ``IDLE``.
+
+6 Resets
+========
+
+6.1 Reset of clk
+----------------
+
+While ``rst_n`` is low, and for two cycles of ``clk`` after it rises, the clk
+domain is in reset. ``imu_ready``, ``rd_axi_rready`` and ``wr_axi_bready`` are
+low, ``rd_axi_arvalid``, ``wr_axi_awvalid`` and ``wr_axi_wvalid`` are low, and
+ring accesses are refused. A reset of clk stops the pass, empties every buffer,
+restarts the roll estimator from its next beat, returns the registers to their
+reset values and then sweeps the tags (``STATUS.SWEEP`` for 64 cycles).
+
+A reset of clk alone cannot recall AXI transactions that the interconnect has
+accepted. Software aborts and waits for ``IDLE`` before it resets clk alone.
+Where that is not possible, ``rst_n`` must also reset the memory network's
+ports to the block.
+
+The clk domain's reset is passed to the ring node, which refuses every access
+while the clk domain is in reset and for at least three ``ring_clk`` periods
+after the ring node has seen the reset end. The clk side ignores requests until
+the ring node has acknowledged the reset, and after that until it has seen the
+request low. A request that the node raised before it saw the reset is
+therefore refused and has no effect.
+
+6.2 Reset of ring_clk
+---------------------
+
+While ``ring_rst_n`` is low, and for two cycles of ``ring_clk`` after it rises,
+the ring node is in reset. ``ring_out_valid`` is low, and a packet that the
+node holds is dropped. The clk registers keep their values. An access whose
+request had reached the clk side may have taken effect without a response, so
+software reads back what it wrote after a ring reset. After its reset the node
+ignores ``ring_in_valid`` until it has seen it low, so the tail of a packet that
+was cut by the reset is never taken as a new packet.

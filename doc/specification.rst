@@ -1,0 +1,495 @@
+.. ===========================================================================
+.. specification.rst : Islander-EIS functional and physical specification
+.. ===========================================================================
+
+=====================================
+Islander-EIS block specification
+=====================================
+
+1 Design
+========
+
+Islander-EIS is the horizon-leveling image stabilizer of the action-camera SoC.
+It reads one plane of a frame from memory over an AXI4 read master, rotates and
+crops it by the camera roll at the exposure time of each output row, interpolates
+bilinearly and writes the result over an AXI4 write master. The roll comes from
+a complementary filter that runs on the IMU stream from the sensor hub. Software
+programs the block over an 8-bit register ring, one plane pass at a time.
+
+The block is one flat level in ASAP7. The core clock ``clk`` runs at 1.06 GHz
+(943 ps) and the ring clock ``ring_clk`` at 100 MHz, asynchronous to the core.
+The block holds about 50,000 standard cells and 22 SRAM macros.
+
+Frames are planar 4:2:0 with 10-bit samples. Each plane (Y, then Cb and Cr at
+half resolution in both axes) is one pass with its own base address, pitch and
+size. Samples are packed twelve to a 128-bit beat, sample ``i`` of a beat in
+bits ``10i+9`` to ``10i``, and bits 127 to 120 are zero. The 5.3K60 load over
+all three planes is 1.5 Gsample/s, which is 1.42 output samples per core cycle.
+
+The ports, registers, ring packets and bus behaviour are given in
+:doc:`interface`. This document gives the function, the arithmetic, the units,
+the clocks and the floorplan.
+
+2 Normal operation
+==================
+
+2.1 Plane pass
+--------------
+
+Software writes the pass registers and then sets ``CONTROL.START``. The block
+copies every programming register into its shadow copy, sweeps the tag SRAMs and
+the fetch state (section 5.6), and then produces the output plane in 32x32
+output tiles. Tiles are produced along a strip (a row of 32 output rows), from
+the west end to the east end, and strips from north to south. Inside a tile the
+rows are produced in order, and each row in groups of ``LANES`` adjacent
+outputs. A group never spans two tile rows.
+
+Every output tile is computed in full, including the samples that lie beyond
+the output width or height. Only samples inside the output plane are written.
+The pass ends when the write response of the last burst has been received.
+``STATUS.BUSY`` then falls and ``STATUS.DONE`` is set.
+
+2.2 Output sample
+-----------------
+
+Output sample ``(ox, oy)`` of an output plane of ``OW`` by ``OH`` samples takes
+the source position ``(sx, sy)``, a pair of signed fixed-point numbers with 16
+fraction bits (written Q.16 below). All arithmetic in this document is exact
+integer arithmetic. ``>>>`` is an arithmetic shift right, which rounds towards
+minus infinity, and ``mod`` gives a non-negative result.
+
+The source position is::
+
+    sx = row_x(oy) + ox * step_x(oy)
+    sy = row_y(oy) + ox * step_y(oy)
+
+where the row start and step are defined in section 2.4. The integer part and
+the 8-bit weights are::
+
+    ix = sx >>> 16        fx = (sx >>> 8) mod 256
+    iy = sy >>> 16        fy = (sy >>> 8) mod 256
+
+A sample is zero when its position lies outside the source plane of ``W`` by
+``H`` samples, that is when ``ix < 0``, ``ix >= W``, ``iy < 0`` or ``iy >= H``.
+This is the rule of the affine warp in the UW-MPCL approaches document (section
+3.2). Otherwise the four neighbours are ``p00 = S(ix, iy)``, ``p01 = S(ix+1,
+iy)``, ``p10 = S(ix, iy+1)`` and ``p11 = S(ix+1, iy+1)``, where ``S(x, y)`` is
+the source sample and a neighbour with ``x >= W`` or ``y >= H`` reads as zero.
+The output is::
+
+    top    = p00 * (256 - fx) + p01 * fx
+    bottom = p10 * (256 - fx) + p11 * fx
+    out    = (top * (256 - fy) + bottom * fy + 32768) >> 16
+
+The result is at most 1023, so it always fits in 10 bits.
+
+2.3 Roll of an output row
+-------------------------
+
+Each output row ``oy`` has its own roll angle ``theta(oy)``, a 20-bit binary
+angle (2^20 is a full turn). In manual mode (``ROLL_CTRL.MANUAL`` = 1) every row
+takes ``theta = (ROLL_MANUAL + ROLL_OFFSET) mod 2^20``.
+
+In estimated mode the roll is that of the source row under the centre of the
+output row, at that row's exposure time. The centre row is found with the
+step of the previous output row, because the roll moves by about 0.001 degree
+from one row to the next. Keying the time by the output row index would apply
+the rolling-shutter correction in reverse near 180 degrees. With ``m`` = 1 for
+luma (``PLANE`` = 0) and ``m`` = 2 for chroma, since a chroma row spans two
+sensor rows::
+
+    srow(oy)  = clamp((CENTER_Y + (((2*oy - OH) * step_x(oy-1)) >>> 1)) >>> 16, 0, H-1)
+    t(oy)     = (FRAME_T0 + ((ROW_TIME * srow(oy) * m) >>> 8)) mod 2^32
+    theta(oy) = (roll_at(t(oy)) + ROLL_OFFSET) mod 2^20
+
+For the first row of a pass, ``step_x(-1)`` is the step computed from the roll
+at the exposure time of the centre row, ``srow = clamp(CENTER_Y >>> 16, 0,
+H-1)``. ``roll_at`` is the history query of section 3.4.
+
+2.4 Row start and step
+----------------------
+
+The sine and cosine of ``theta`` come from the CORDIC of section 3.2, as signed
+Q.16 numbers ``cos_q`` and ``sin_q``. ``SCALE`` is the crop scale, the source
+distance between adjacent output samples, in unsigned Q.16. The steps are
+saturated to a magnitude of at most 1.0, because a step above one sample breaks
+the bank collision rule of section 5.2::
+
+    step_x = clamp((SCALE * cos_q) >>> 16, -65536, 65536)
+    step_y = clamp((SCALE * sin_q) >>> 16, -65536, 65536)
+
+The output plane's centre maps to ``(CENTER_X, CENTER_Y)``, both signed Q.16::
+
+    row_x = CENTER_X - ((OW * step_x) >>> 1) - (((2*oy - OH) * step_y) >>> 1)
+    row_y = CENTER_Y - ((OW * step_y) >>> 1) + (((2*oy - OH) * step_x) >>> 1)
+
+``CENTER_X`` and ``CENTER_Y`` lie in 0 to 2^29 - 1, so every intermediate
+value fits in a signed 32-bit word.
+
+3 Roll estimator
+================
+
+3.1 IMU samples
+---------------
+
+Each IMU beat carries a 32-bit timestamp and six signed 16-bit axes (the layout
+is in :doc:`interface`). Timestamps count ticks of the sensor hub's clock and
+wrap at 2^32. The estimator processes every accepted beat in order. The IMU
+rate must not exceed one beat in 64 core cycles on average, and the two-entry
+buffer absorbs a burst of two beats.
+
+3.2 CORDIC
+----------
+
+Both CORDIC forms run 16 iterations with the arctangent table below, in which
+``ATAN[i] = round(atan(2^-i) * 2^20 / (2*pi))``.
+
+The table of arctangents in binary-angle units follows.
+
+====  =======  ====  =====  ====  =====  ====  =====
+i     ATAN     i     ATAN   i     ATAN   i     ATAN
+====  =======  ====  =====  ====  =====  ====  =====
+0     131072   4     10417  8     652    12    41
+1     77376    5     5213   9     326    13    20
+2     40884    6     2607   10    163    14    10
+3     20753    7     1304   11    81     15    5
+====  =======  ====  =====  ====  =====  ====  =====
+
+The rotation form gives the cosine and sine of a 20-bit angle ``theta``::
+
+    a = (theta + 2^17) mod 2^20
+    q = a >> 18
+    z = (a mod 2^18) - 2^17
+    x = 159188          (round(2^18 * 0.60725293510314))
+    y = 0
+    for i in 0..15:
+        if z >= 0: x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+        else:      x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+    c = x >>> 2
+    s = y >>> 2
+
+The quadrant then gives ``(cos_q, sin_q)`` as ``(c, s)``, ``(-s, c)``,
+``(-c, -s)`` or ``(s, -c)`` for ``q`` = 0, 1, 2 or 3.
+
+The vectoring form gives the angle of a vector ``(X, Y)``::
+
+    if X < 0: X, Y, z = -X, -Y, 2^19
+    else:     z = 0
+    for i in 0..15:
+        if Y >= 0: X, Y, z = X + (Y >>> i), Y - (X >>> i), z + ATAN[i]
+        else:      X, Y, z = X - (Y >>> i), Y + (X >>> i), z - ATAN[i]
+    angle = z mod 2^20
+
+3.3 Complementary filter
+------------------------
+
+The filter keeps the gravity vector ``G = (Gx, Gy, Gz)`` as three signed 24-bit
+numbers in accelerometer units with 8 fraction bits. ``A = (ax, ay, az)`` and
+``w = (gx, gy, gz)`` are the beat's accelerometer and gyro axes.
+
+The first beat after a reset of clk, and the first beat after
+``ROLL_CTRL.RESTART`` is written, starts the filter from the accelerometer
+alone, ``G = A << 8``. Every later beat first propagates ``G`` with the gyro and
+then blends it with the accelerometer. ``sat24`` clamps to the signed 24-bit
+range::
+
+    dt    = min((ts - ts_prev) mod 2^32, 65535)
+    d_j   = (w_j * dt * GYRO_K) >>> 24                      for j in x, y, z
+    Px    = sat24(Gx + ((Gy*d_z - Gz*d_y) >>> 20))
+    Py    = sat24(Gy + ((Gz*d_x - Gx*d_z) >>> 20))
+    Pz    = sat24(Gz + ((Gx*d_y - Gy*d_x) >>> 20))
+    G_j   = sat24(P_j + ((((A_j << 8) - P_j) * ALPHA) >>> 16))
+
+``GYRO_K`` is the rotation of one gyro LSB over one tick in units of 2^-44
+radian, and ``ALPHA`` is the accelerometer's weight in unsigned Q0.16. The roll
+of the beat is the vectoring angle of ``(X, Y) = (Gy, Gx)``, so a camera held
+level, with gravity along the image's +y axis, reads zero. The roll rate of the
+beat is ``rate = gz * RATE_K``, a signed 32-bit number in units of 2^-28
+binary angle per tick.
+
+3.4 History and query
+---------------------
+
+The estimator keeps the last 16 history entries of ``(ts, roll, rate)``. It
+stores the first beat after the filter starts and then every
+``(HIST_DECIMATION + 1)``-th beat. The ``ROLL`` status register always shows
+the roll of the latest beat.
+
+``roll_at(t)`` takes the newest entry ``k`` whose timestamp is not after ``t``,
+that is with ``(t - ts_k) mod 2^32 < 2^31``. Where no entry qualifies, it takes
+the oldest entry::
+
+    dt      = clamp(signed32(t - ts_k), -2^20, 2^20 - 1)
+    roll_at = (roll_k + ((rate_k * dt) >>> 28)) mod 2^20
+
+With no entry at all, ``roll_at`` is zero.
+
+The history must cover the sensor readout and all three plane passes, because
+the last chroma rows at 180 degrees need the roll at source row 0. At 5.3K60
+that is 16.7 ms of readout and up to 16.7 ms of processing, 33 ms in all. With
+an IMU at up to 1 kHz and ``HIST_DECIMATION`` = 3, the 16 entries span 64 ms.
+Software chooses the decimation so that 16 entries span at least the readout
+plus the passes. A query beyond the newest entry extrapolates at that entry's
+rate. A query before the oldest entry extrapolates backwards from the oldest.
+
+4 Coordinate generator
+======================
+
+At the start of each strip the coordinate generator fills a per-row table of
+``row_x``, ``row_y``, ``step_x`` and ``step_y`` for the 32 rows of the strip.
+Each row needs the previous row's step, a history query, a CORDIC rotation and
+four products, so the table is filled one row at a time. The table is refilled
+only after the lanes have finished the previous strip, so a strip starts with a
+bubble of about one thousand cycles.
+
+Two position steppers walk the same sequence of groups over the table. The
+prefetch stepper runs ahead and feeds the tile prefetcher. The lane stepper
+feeds the tile cache and lanes. A group carries the strip-relative tile index,
+the row within the tile, the group index within the row, a sequence number and
+the ``LANES`` source positions ``(sx, sy)`` of section 2.2.
+
+5 Tile prefetcher and tile cache
+================================
+
+5.1 Source tiles
+----------------
+
+A source tile is 12 by 8 samples, one beat for each tile row. Sample ``(x, y)``
+lies in tile ``tx = x div 12``, ``ty = y div 8``. The beat of tile row ``r`` of
+tile ``(tx, ty)`` is read from byte address
+``SRC_BASE + (8*ty + r) * SRC_PITCH + 16*tx``. The frame is therefore limited
+to 6,144 by 4,096 samples. Rows at or beyond the plane height are never read,
+and the lanes mask them to zero. Tiles that lie wholly beyond the plane's width
+are never read.
+
+5.2 Banks
+---------
+
+The cache holds sixteen 256-word banks arranged as eight row banks ``r = y mod
+8`` by two column banks ``c = (x mod 12) div 6``. Each bank word holds six
+samples (bits 59 to 0, sample ``x mod 6`` in bits ``10*(x mod 6)+9`` to
+``10*(x mod 6)``; bits 63 to 60 are zero). A tile occupies one address, the
+slot, in all 16 banks::
+
+    slot = {ty[0], tx[0], ty[3:1], tx[3:1]}
+
+Because each step is at most one sample, a group of up to six outputs with its
+2x2 neighbourhoods covers at most seven rows and seven columns. Seven rows fall
+in seven different row banks, and seven columns span at most two words, which
+lie in different column banks. Every bank is therefore read at most once per
+group, at one address. The same footprint touches at most 2x2 tiles, all of
+different parity.
+
+5.3 Tags
+--------
+
+Four 64-entry tag SRAMs, one for each tile-parity quadrant ``{ty[0], tx[0]}``,
+hold the tag word ``{valid, plane[1:0], ty[8:0], tx[8:0]}`` at address
+``{ty[3:1], tx[3:1]}``. A group looks up each tile that it needs in its own
+quadrant, so one lookup per tag SRAM per cycle serves a group.
+
+The tag SRAMs have one port and one cycle of read latency. A tag written for a
+miss in one cycle is not seen by the lookup of the next group. Each quadrant
+therefore keeps the slot and tag of its last two allocations and compares every
+lookup with them ahead of the SRAM data. A match, or a miss onto a slot that is
+locked by the same tile, is a hit on a pending fill. No tile is therefore
+fetched twice while it is valid. The tag write takes the port in a cycle whose
+lookup the bypass served, or else stalls one lookup.
+
+5.4 Locks
+---------
+
+A 32x32 output tile at any angle covers at most 46 by 46 source samples, which
+is 5 by 7 tiles. The slot mapping repeats every 16 tiles in each axis, so the
+tiles of one output tile and of its neighbour never share a slot. A slot is
+locked from the lookup of the first group that uses its tile until the lanes
+have read the last such group. The lock is kept as the sequence number of the
+last group that looked the slot up, and the slot is locked while the lanes have
+not yet passed that group. A miss onto a locked slot stalls the prefetcher
+until the lanes release it. Locks are only taken by earlier groups, and the
+lanes never wait for a later group's fill, so this stall always ends.
+
+5.5 Handing groups to the lanes
+-------------------------------
+
+The prefetcher hands the count of groups that it has looked up to the lanes. A
+group enters the lanes only when it has been looked up and every fill that it
+needs has been written in full. Fill state is cleared when a slot is allocated.
+Without this rule the lanes, computing slots from positions, could read an older
+tile that still sits in the slot.
+
+5.6 Sweep
+---------
+
+After every reset of clk and at the start of every plane pass, the block sweeps
+the 64 entries of all four tag SRAMs in parallel, writing the tag word zero. In
+the same 64 cycles it clears the allocation bypass entries, the locks, the fill
+state and the group counts. The start command waits for the sweep. Tags carry no
+frame identity, so without the sweep a second frame on the same geometry would
+hit on the first frame's tiles. A stale bypass entry or lock would also make the
+first group of a restarted pass wait for a fill that never comes.
+
+5.7 Fill and read arbitration
+-----------------------------
+
+A fill beat writes row bank ``r`` of both column banks at the tile's slot. Fills
+and lane reads share the single port of each bank. A lane group that reads row
+bank ``r`` has priority over a fill beat into that row bank, but a fill beat
+that has waited one cycle takes the port in the next cycle, and the lane group
+then waits. A fill beat therefore waits at most one cycle, and a lane group
+waits at most one cycle in any two. The fill path holds one beat, and
+``rd_axi_rready`` is low while it is full and cannot be written.
+
+6 Bilinear lanes
+================
+
+Each lane takes its 2x2 neighbourhood from the 960 bank output bits and
+interpolates with 8-bit weights as section 2.2 states. The bank read, its wire
+and at most eight gates of select reach the lane operand registers in one
+cycle. The one-hot selects are computed and registered in the cycle before the
+read, so only data bits ride the select. The lanes mask samples beyond the
+plane's width or height and produce zero for a position outside the plane.
+
+7 Output packer
+===============
+
+Two 256-word output buffers hold one 32x32 output tile each, four samples to a
+word (sample ``j`` in bits ``10j+9`` to ``10j``), at word ``8*row + col div 4``.
+The lanes fill one buffer while the packer drains the other. Each output tile
+row inside the output plane is written as one INCR burst of 16-byte beats,
+starting at the beat that holds the row's first sample,
+``DST_BASE + oy*DST_PITCH + 16*(ox0 div 12)``. Output tile edges fall at sample
+offsets 0, 4 and 8 of a beat, which are byte aligned. A byte is strobed when it
+holds a bit of a written sample, and byte 15 is strobed with sample 11. Strobed
+bits that belong to no written sample are zero.
+
+8 Plan of the clocks
+====================
+
+``clk`` enters at mid-height on the west edge. One root buffer drives to the
+centre of the die, where two root clock gates sit. The cache gate stops the
+banks, tag SRAMs, bank control and lanes. The packer gate stops the packer and
+its buffers. Both are open while a pass or an abort is in flight, during the
+sweep, and during reset, so that every gated flop sees the synchronous reset.
+The prefetcher, coordinate generator, roll estimator, IMU ingress and registers
+hang on the ungated root. Synthesis adds fine clock gates under every branch.
+Every clock gate is the kit's ICG behind a wrapper, with its test enable tied to
+``scan_en``.
+
+The budgets are an insertion delay of at most 350 ps from the ``clk`` pin to
+every flop and SRAM clock pin at SS, and a skew of at most 80 ps with the macro
+pins included. The tree is planned for 300 ps at SS with 5% OCV, as below.
+
+The insertion budget of the tree follows.
+
+==========================================  =====
+segment                                     ps
+==========================================  =====
+pin to die centre, trunk on M6 and M7       70
+root clock gate                             30
+branch to the cluster                       110
+cluster buffer                              35
+fine clock gate, ICGx2 or larger            45
+leaf wire                                   10
+total                                       300
+==========================================  =====
+
+9 Reset
+=======
+
+Both resets are active low and asynchronous at the pins. Each passes through a
+two-flop synchronizer in its own domain, and the logic uses synchronous resets,
+because the kit has no scan flop with an asynchronous reset. What each reset
+does on its own, and what the ports show during reset, is stated in
+:doc:`interface`.
+
+10 Sizing
+=========
+
+``LANES`` sets the size at about 7,000 cells a lane. It lies between 3 and 6 and
+is planned at 4, which gives a peak rate of four output samples a cycle. The
+first synthesis, counted by unit with the hierarchy kept, sets ``LANES`` to come
+nearest 50,000 cells. The count and the choice are recorded here once that
+synthesis has run.
+
+11 Unit interfaces
+==================
+
+The units talk over the signals of the top level, ``rtl/islander_eis.sv``. The
+rules that both sides of each interface keep are given below.
+
+11.1 Pass sequencing
+--------------------
+
+``pass_controller`` owns BUSY, SWEEP and ABORTING. After reset it raises
+``sweep_start`` for one cycle. The prefetcher then sweeps for 64 cycles and
+raises ``sweep_done`` for one cycle. An accepted START gives ``start_accept``
+(the registers take their shadow copies) and ``sweep_start`` in the same cycle.
+``pass_start`` follows ``sweep_done`` by one cycle, and every unit clears its
+pass counters on it. ``pass_done`` from the packer ends the pass. While
+ABORTING is set the units stop issuing work. The abort completes in the first
+cycle in which ``prefetch_idle`` and ``packer_idle`` are both high. The root
+clock gates are enabled while the clk domain is in reset, and while BUSY, SWEEP
+or ABORTING is set.
+
+11.2 Group streams
+------------------
+
+Both group streams are valid and ready streams in the clk domain. A group
+carries ``LANES`` source positions, lane ``i`` in bits ``32i+31`` to ``32i`` of
+``sx`` and of ``sy``, and ``last`` marks the final group of the pass. Group
+``n`` of the pass (counting from zero at ``pass_start``) has the output
+position ``ox = 32*t + LANES*g + i`` and ``oy = 32*s + r`` of tile ``t`` of
+strip ``s``, row ``r``, group ``g``, with ``ceil(32 / LANES)`` groups a row,
+row-major inside a tile and tiles in order along the strip. A lane whose
+``LANES*g + i`` is 32 or more belongs to no output. It carries ``sx = sy =
+0x80000000``, which lies outside every plane.
+
+11.3 Needed tiles
+-----------------
+
+The prefetcher and the tile cache compute the same set of needed tiles for a
+group. A lane is inside when ``0 <= ix < W`` and ``0 <= iy < H``. Over the inside lanes, ``x_lo`` is the least
+``ix``, ``x_hi`` is ``min(greatest ix + 1, W - 1)``, and ``y_lo`` and ``y_hi``
+likewise. The needed tiles are every tile from ``x_lo div 12`` to ``x_hi div
+12`` and from ``y_lo div 8`` to ``y_hi div 8``, at most two by two. A group
+with no inside lane needs no tile.
+
+11.4 Prefetcher and tile cache
+------------------------------
+
+The prefetcher drives the tag SRAM ports (quadrant ``q`` in ``tag_addr[6q+5:6q]``
+and ``tag_wdata[21q+20:21q]``), which the tile cache only connects to its four
+macros. ``lookup_count`` is the number of groups that the prefetcher has looked
+up in full since ``pass_start``, and ``lane_count`` the number of groups whose
+bank reads the tile cache has issued. Both are 16-bit counts that wrap. The
+prefetcher stays at most 1,024 groups ahead of the lanes, which bounds the lock
+sequence numbers. ``fill_done[slot]`` is set when every row of the slot's tile
+inside the plane has been written to the banks, and cleared when the slot is
+allocated. A fill beat (``fill_slot``, ``fill_row``, twelve samples in
+``fill_data``) is taken in a cycle with ``fill_valid`` and ``fill_ready`` high.
+
+11.5 Lanes
+----------
+
+For each lane the tile cache registers ``lane_start`` and 104 bits of
+``lane_select`` in the cycle before the bank read, so that both are valid in
+the cycle in which ``bank_rdata`` (bank ``2*rb + cb`` in bits ``60*(2*rb+cb)+59``
+to ``60*(2*rb+cb)``) carries the group's data. ``lane_select`` holds ``fx`` in
+bits 7 to 0 and ``fy`` in bits 15 to 8, then for each neighbour ``n`` (0 for
+``p00``, 1 for ``p01``, 2 for ``p10``, 3 for ``p11``) 22 bits from bit
+``16+22n``: a one-hot bank select in the low 16 bits and a one-hot sample
+position in the word in the high 6 bits. A neighbour whose selects are all
+zero reads as zero, which gives the masking of section 2.2. All lanes run in
+step, and the packer takes the output of lane 0's valid.
+
+11.6 Packer
+-----------
+
+The packer takes one group of ``LANES`` samples in a cycle with ``in_valid``
+high, in the group order of section 11.2. Tile ``n`` of the pass goes to output
+buffer ``n mod 2``. The tile cache holds two buffer credits, spends one before
+the first group of each tile and gets one back on each ``buffer_release``
+pulse, which the packer gives when it has read a buffer out. ``pass_done`` is a
+pulse after the write response of the pass's last burst. ``idle`` is high when
+no burst is open or awaiting its response.

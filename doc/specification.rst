@@ -227,7 +227,8 @@ With no entry at all, ``roll_at`` is zero.
 The history must cover the sensor readout and all three plane passes, because
 the last chroma rows at 180 degrees need the roll at source row 0. At 5.3K60
 that is 16.7 ms of readout and up to 16.7 ms of processing, 33 ms in all. With
-an IMU at up to 1 kHz and ``HIST_DECIMATION`` = 3, the 16 entries span 64 ms.
+an IMU at 1 kHz and ``HIST_DECIMATION`` = 3, the 16 entries span 64 ms, and at
+4 kHz ``HIST_DECIMATION`` = 15 gives the same span.
 Software chooses the decimation so that 16 entries span at least the readout
 plus the passes. A query beyond the newest entry extrapolates at that entry's
 rate. A query before the oldest entry extrapolates backwards from the oldest.

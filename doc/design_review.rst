@@ -1,0 +1,151 @@
+.. ===========================================================================
+.. design_review.rst : findings of the plan reviews and their cover
+.. ===========================================================================
+
+==========================
+Islander-EIS design review
+==========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show with a failing case. A second review of the
+plan followed with four further cases (R2-1 to R2-4). No requirement was
+eased. Each finding below gives its failing case, its severity, the fix now in
+the specification or the reason for none, and the bench run, model or layout
+run that covers it. Run names are the testbench's plusargs.
+
+2 Findings
+==========
+
+The findings and their cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - 45 degrees, LANES 4. Group g misses tile T and locks its slot. The
+       single-port tag SRAM cannot show the new tag to group g+1 one cycle
+       later, so g+1 waits about 140 cycles or fetches T twice. The modelled
+       rate falls to 460 to 1,160 samples per kcycle.
+     - serious
+     - Each quadrant compares lookups with its last two allocations ahead of
+       the SRAM data (specification 5.3).
+     - Murphi pipeline model; ``test=workload`` checks at least 1,420 samples
+       per kcycle and exactly 8 read beats per distinct tile.
+   * - DR-2
+     - The prefetcher waits for read room at group g, and the lanes compute
+       g's slot, find the older tile filled and unlocked, and read it.
+     - serious
+     - The lanes take a group only when it has been looked up and all its
+       fills are written. Fill state clears at allocation (specification 5.5).
+     - ``test=stress`` at 16 outstanding reads and 256 cycles latency,
+       bit-exact. Assertion in the tile cache that the lanes never pass the
+       looked-up count.
+   * - DR-3
+     - Tags survive a reset and a frame change, so a second frame on the same
+       geometry hits on the first frame's tiles. Valid bits are random after
+       power-up.
+     - serious
+     - A 64-entry sweep of all four tag SRAMs after every clk reset and at
+       every pass start. START waits for the sweep (specification 5.6).
+     - ``test=abort`` (two frames on one geometry), ``test=clk_reset``
+       (mid-strip reset, start after reset).
+   * - DR-4
+     - rst_n pulses with a write burst half sent and 64 reads outstanding. The
+       interconnect keeps them, and stale beats complete the next frame's
+       transfers.
+     - serious
+     - Abort command that completes open bursts with wstrb zero and sinks all
+       outstanding beats and responses. The integration notes require rst_n
+       to reset the network ports where software cannot abort first.
+     - ``test=abort``, ``test=clk_reset``. AXI protocol assertions in every
+       run.
+   * - DR-5
+     - A reset with no frame in flight. Closed root clock gates keep the
+       gated flops from seeing the synchronous reset.
+     - serious
+     - The root gates are open during reset, the sweep and any pass or abort
+       (specification 8, 11.1).
+     - Assertion in the pass controller. Four-state reset simulation (to
+       come with the first full pass).
+   * - DR-6
+     - A short clk reset in the middle of a ring handshake replays or loses a
+       register access.
+     - serious
+     - Four-phase handshake. The clk side acts only on a request first seen
+       low after its reset. The node refuses accesses while the clk domain is
+       in reset (interface 3.3, 6.1).
+     - ``test=ring_handshake``.
+   * - DR-7
+     - Near 180 degrees, keying exposure time by the output row index applies
+       the rolling-shutter correction in reverse.
+     - moderate
+     - Exposure time from the source row under the output row's centre, found
+       with the previous row's step, chroma rows doubled (specification 2.3).
+     - ``test=shutter``, and the model's own tests.
+   * - DR-8
+     - The farthest sinks are about 330 um of wire from the clk pin, which
+       costs about 359 ps derated against 350 ps.
+     - moderate
+     - A 300 ps segment budget with SLVT clock cells, a trunk on M6 and M7 with
+       a non-default rule and fine gates of ICGx2 or larger (specification 8).
+     - Clock report after the tree and after routing (to come with the first
+       full pass).
+   * - DR-9
+     - The cell split left out the IMU ingress, the cache control and the
+       per-row table, so the sizing rule could choose LANES 3, whose groups
+       straddle the packer's 4-sample words on a RAM with no write mask.
+     - moderate
+     - Split corrected. The packer stages lane outputs and writes only whole
+       words for any LANES (specification 10).
+     - First synthesis counted by unit. ``test=warm`` measures LANES samples a
+       cycle on a warm 0 degree tile.
+   * - DR-10
+     - LANES 6, 0 degrees, scale 1.0, a CORDIC cosine of 1 + 2^-20. One
+       column bank is then needed at two addresses in one group.
+     - minor
+     - Steps saturated to a magnitude of at most 1.0 (specification 2.4).
+     - ``test=angles`` directed case with start fraction 1 - 2^-16. Assertion
+       in the tile cache that each bank gets one address per group.
+   * - R2-1
+     - A pass is aborted just after its first reads and started again. The
+       sweep clears the tags but not the bypass entries, locks or fill
+       state, so the first lookup waits forever. Two passes over a 24x16 plane
+       output the first frame's samples.
+     - serious
+     - The sweep clears the bypass entries, locks, fill state and group counts
+       together with the tags (specification 5.6).
+     - Murphi models (abort and restart, repeated passes). ``test=abort``.
+   * - R2-2
+     - At 180 degrees the last chroma rows need the roll at source row 0, about
+       33 ms earlier. A short history loses the entry, so chroma is rotated
+       differently from luma.
+     - serious
+     - A 16-entry history with programmable decimation, spanning 64 ms at a
+       1 kHz IMU. Queries outside the history extrapolate from the nearest
+       entry (specification 3.4).
+     - ``test=history`` with timestamps spanning 64 ms.
+   * - R2-3
+     - A clk reset of 4 ns ends before the ring node sees it. A start command
+       is executed and then answered as refused.
+     - serious
+     - The clk side ignores requests until the node has acknowledged the
+       reset, and then until it has seen the request low (interface 6.1).
+     - ``test=ring_handshake``.
+   * - R2-4
+     - A ring reset in the middle of a packet. The idle node takes the next
+       data byte as the start of a new packet.
+     - serious
+     - A packet is six bytes with valid high throughout, and a low cycle
+       between packets. After reset the node waits for valid low
+       (interface 3.2, 6.2).
+     - ``test=ring_reset`` with data bytes equal to a command.

@@ -89,8 +89,8 @@ index  name              type  reset       fields
 3      SRC_BASE          RW    0           byte address; bits 3:0 read as zero
 4      SRC_PITCH         RW    0           bytes from row to row; bits 3:0 read as zero
 5      SRC_SIZE          RW    0           bits 12:0 width W, bits 28:16 height H
-6      DST_BASE          RW    0           byte address; bits 3:0 read as zero
-7      DST_PITCH         RW    0           bytes from row to row; bits 3:0 read as zero
+6      DST_BASE          RW    0           byte address, a multiple of 128; bits 3:0 read as zero
+7      DST_PITCH         RW    0           bytes row to row, a multiple of 128; bits 3:0 read as zero
 8      DST_SIZE          RW    0           bits 12:0 width OW, bits 28:16 height OH
 9      PLANE             RW    0           bits 1:0, 0 for Y, 1 for Cb, 2 for Cr
 10     SCALE             RW    0x10000     bits 16:0, unsigned Q.16

@@ -102,9 +102,12 @@ sensor rows::
     t(oy)     = (FRAME_T0 + ((ROW_TIME * srow(oy) * m) >>> 8)) mod 2^32
     theta(oy) = (roll_at(t(oy)) + ROLL_OFFSET) mod 2^20
 
-For the first row of a pass, ``step_x(-1)`` is the step computed from the roll
-at the exposure time of the centre row, ``srow = clamp(CENTER_Y >>> 16, 0,
-H-1)``. ``roll_at`` is the history query of section 3.4.
+For the first row of a pass, ``step_x(-1)`` is the step computed from
+``theta = (roll_at(t) + ROLL_OFFSET) mod 2^20`` at the exposure time ``t`` of
+the centre row, ``srow = clamp(CENTER_Y >>> 16, 0, H-1)``. ``roll_at`` is the
+history query of section 3.4. Any non-zero ``PLANE`` counts as chroma. The rows
+of the last strip below ``OH`` continue the same recurrence, because the last
+strip is computed in full.
 
 2.4 Row start and step
 ----------------------
@@ -189,7 +192,10 @@ numbers in accelerometer units with 8 fraction bits. ``A = (ax, ay, az)`` and
 
 The first beat after a reset of clk, and the first beat after
 ``ROLL_CTRL.RESTART`` is written, starts the filter from the accelerometer
-alone, ``G = A << 8``. Every later beat first propagates ``G`` with the gyro and
+alone, ``G = A << 8``. A write of RESTART empties the history at once. The
+filter reads the live ``ALPHA``, ``GYRO_K``, ``RATE_K`` and
+``HIST_DECIMATION`` registers at every beat, since it runs between passes.
+``GYRO_K`` and ``RATE_K`` are unsigned. Every later beat first propagates ``G`` with the gyro and
 then blends it with the accelerometer. ``sat24`` clamps to the signed 24-bit
 range::
 
@@ -360,7 +366,10 @@ The lanes fill one buffer while the packer drains the other. Each output tile
 row inside the output plane is written as one INCR burst of 16-byte beats,
 starting at the beat that holds the row's first sample,
 ``DST_BASE + oy*DST_PITCH + 16*(ox0 div 12)``. Output tile edges fall at sample
-offsets 0, 4 and 8 of a beat, which are byte aligned. A byte is strobed when it
+offsets 0, 4 and 8 of a beat, which are byte aligned. Three output tiles span
+exactly eight beats, so every burst stays inside a 128-byte block when
+``DST_BASE`` and ``DST_PITCH`` are multiples of 128, and software must program
+them so, because an AXI4 burst may not cross a 4 KB boundary. A byte is strobed when it
 holds a bit of a written sample, and byte 15 is strobed with sample 11. Strobed
 bits that belong to no written sample are zero.
 

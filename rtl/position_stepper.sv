@@ -152,13 +152,19 @@ module position_stepper #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last <= 1'b0;
+    end else if (advance) begin
+      out_last <= !row_start && row_pass_end && (group + 4'd1 == LAST_GROUP);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (advance) begin
       if (!row_start) begin
-        group    <= group + 4'd1;
-        out_last <= row_pass_end && (group + 4'd1 == LAST_GROUP);
+        group <= group + 4'd1;
       end else if (buffer_valid) begin
         group         <= 4'd0;
-        out_last      <= 1'b0;
         row_strip_end <= buffer_strip_end;
         row_pass_end  <= buffer_pass_end;
         lane_step_x   <= 21'(buffer_step_x) * 21'(LANES);

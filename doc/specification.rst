@@ -246,8 +246,11 @@ At the start of each strip the coordinate generator fills a per-row table of
 ``row_x``, ``row_y``, ``step_x`` and ``step_y`` for the 32 rows of the strip.
 Each row needs the previous row's step, a history query, a CORDIC rotation and
 four products, so the table is filled one row at a time. The table is refilled
-only after the lanes have finished the previous strip, so a strip starts with a
-bubble of about one thousand cycles.
+only after both steppers have delivered the last group of the previous strip.
+A strip therefore starts with a bubble of 1,150 to 1,700 cycles with estimated
+roll, where the query and the 17-cycle CORDIC of each row dominate, and of about
+384 cycles with manual roll. A pass with ``OW`` or ``OH`` zero produces no
+groups.
 
 Two position steppers walk the same sequence of groups over the table. The
 prefetch stepper runs ahead and feeds the tile prefetcher. The lane stepper
@@ -442,7 +445,22 @@ cycle in which ``prefetch_idle`` and ``packer_idle`` are both high. The root
 clock gates are enabled while the clk domain is in reset, and while BUSY, SWEEP
 or ABORTING is set.
 
-11.2 Group streams
+11.2 Roll estimator ports
+-------------------------
+
+The estimator takes one IMU beat at a time from the ingress buffer, and raises
+``beat_ready`` for one cycle when it has finished a beat, which takes 51
+cycles. It reads the live filter registers when it starts a beat, so a write
+during a beat applies to the next one. A RESTART that arrives during a beat
+lets that beat finish, drops its history entry, and starts the filter on the
+next beat. The query port takes one query at a time. A waiting query is served
+before a waiting beat, from the history entries present when it was accepted,
+in 6 cycles plus one for each entry searched, and ``answer_valid`` is high for
+one cycle with ``answer_roll``. A query still outstanding at an abort or a new
+pass is awaited and its answer dropped. When abort and ``pass_start`` meet in
+one cycle, abort wins.
+
+11.3 Group streams
 ------------------
 
 Both group streams are valid and ready streams in the clk domain. A group
@@ -455,7 +473,7 @@ row-major inside a tile and tiles in order along the strip. A lane whose
 ``LANES*g + i`` is 32 or more belongs to no output. It carries ``sx = sy =
 0x80000000``, which lies outside every plane.
 
-11.3 Needed tiles
+11.4 Needed tiles
 -----------------
 
 The prefetcher and the tile cache compute the same set of needed tiles for a
@@ -465,7 +483,7 @@ likewise. The needed tiles are every tile from ``x_lo div 12`` to ``x_hi div
 12`` and from ``y_lo div 8`` to ``y_hi div 8``, at most two by two. A group
 with no inside lane needs no tile.
 
-11.4 Prefetcher and tile cache
+11.5 Prefetcher and tile cache
 ------------------------------
 
 The prefetcher drives the tag SRAM ports (quadrant ``q`` in ``tag_addr[6q+5:6q]``
@@ -479,7 +497,7 @@ inside the plane has been written to the banks, and cleared when the slot is
 allocated. A fill beat (``fill_slot``, ``fill_row``, twelve samples in
 ``fill_data``) is taken in a cycle with ``fill_valid`` and ``fill_ready`` high.
 
-11.5 Lanes
+11.6 Lanes
 ----------
 
 For each lane the tile cache registers ``lane_start`` and 104 bits of
@@ -493,11 +511,11 @@ position in the word in the high 6 bits. A neighbour whose selects are all
 zero reads as zero, which gives the masking of section 2.2. All lanes run in
 step, and the packer takes the output of lane 0's valid.
 
-11.6 Packer
+11.7 Packer
 -----------
 
 The packer takes one group of ``LANES`` samples in a cycle with ``in_valid``
-high, in the group order of section 11.2. Tile ``n`` of the pass goes to output
+high, in the group order of section 11.3. Tile ``n`` of the pass goes to output
 buffer ``n mod 2``. The tile cache holds two buffer credits, spends one before
 the first group of each tile and gets one back on each ``buffer_release``
 pulse, which the packer gives when it has read a buffer out. ``pass_done`` is a

@@ -20,7 +20,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(BUILD)/flow/synth.sha256
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level down. scan_en is held at 0 and the scan outputs, tied low
 # in the RTL, are left out of both sides. Two clocks need control_rule off.
-EQUIV_DIR := $(abspath $(realpath $(BUILD)))/flow/equiv
+EQUIV_DIR := $(BUILD)/flow/equiv
 
 .PHONY: eqcheck
 eqcheck: $(BUILD)/flow/7_place_equiv.v
@@ -48,5 +48,5 @@ eqcheck: $(BUILD)/flow/7_place_equiv.v
 	   echo "threads: $(THREADS)"; \
 	   echo "budget_wall_s: 1500"; \
 	   echo "report_json: report.json"; } > $(EQUIV_DIR)/job.yaml
-	@cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	  tail -5 eqcheck.log; exit $$status
+	@cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -3 eqcheck.log; exit $$status

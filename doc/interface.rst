@@ -83,7 +83,7 @@ index  name              type  reset       fields
 =====  ================  ====  ==========  ===================================================
 0      ID                RO    0x45495301  block identity and version
 1      CONTROL           WO    0           bit 0 START, bit 1 ABORT (write 1 to act)
-2      STATUS            RO,   0x40        bit 0 BUSY, bit 1 SWEEP, bit 2 ABORTING, bit 3 DONE,
+2      STATUS            RO,   0x42        bit 0 BUSY, bit 1 SWEEP, bit 2 ABORTING, bit 3 DONE,
                          W1C               bit 4 RD_ERROR, bit 5 WR_ERROR, bit 6 IDLE,
                                            bit 7 ABORTED
 3      SRC_BASE          RW    0           byte address; bits 3:0 read as zero
@@ -114,8 +114,14 @@ while the tag sweep runs. ``ABORTING`` is set from an accepted ABORT until the
 abort completes. ``DONE`` is set when a pass completes and ``ABORTED`` when an
 abort completes. ``RD_ERROR`` and ``WR_ERROR`` are set by a response other than
 OKAY. These four sticky bits clear when 1 is written to them, and all four
-clear when START is accepted. ``IDLE`` is 1 when none of BUSY, SWEEP and
-ABORTING is set.
+clear when START is accepted. An event that sets a sticky bit wins over a
+clearing write or START in the same cycle, and error responses taken during an
+abort also set RD_ERROR and WR_ERROR. ``IDLE`` is 1 when none of BUSY, SWEEP
+and ABORTING is set. STATUS reads 0x42 during the sweep that follows a reset and
+0x40 after it.
+
+The pass registers (3 to 15, 20 and 21) are shadowed. The filter registers
+(``ALPHA``, ``GYRO_K``, ``RATE_K`` and ``HIST_DECIMATION``) are live.
 
 Requests that meet on one resource are resolved as follows.
 
@@ -123,7 +129,12 @@ Requests that meet on one resource are resolved as follows.
 * An ABORT while BUSY is clear is ignored. A write with both START and ABORT
   set acts as ABORT alone.
 * A START is accepted only once the sweep that follows a reset has ended. A
-  START that arrives during that sweep is ignored.
+  START that arrives during that sweep, or in the first cycle after a reset, is
+  ignored.
+* An ABORT in the cycle in which the pass completes is ignored, and the pass
+  ends with DONE. A completion while ABORTING is set is ignored, and the pass
+  ends with ABORTED. An abort during the sweep of a pass completes once the
+  units are idle, and SWEEP stays set until the sweep ends.
 * ``ROLL_CTRL.RESTART`` takes effect on the next IMU beat, which starts the
   filter afresh. It clears the history.
 * A write to a RO register, or to the ID, is accepted and changes nothing.
@@ -149,8 +160,10 @@ byte  content
 2-5   data, least significant byte first
 ====  ============================================================
 
-A request has RESPONSE and REFUSED clear. For a read the data bytes are
-ignored.
+A request has RESPONSE clear. REFUSED is ignored in a request. For a read
+the data bytes are ignored. A refused answer carries the request's data bytes
+unchanged, and a write answer carries the value as written, before any field
+of the register masks it.
 
 3.2 Node behaviour
 ------------------
@@ -163,7 +176,9 @@ and the written value for a write. The response leaves as six bytes with
 ``ring_out_valid`` high, then ``ring_out_valid`` falls for at least one cycle.
 
 The node starts to take a packet only on a byte whose ``ring_in_valid`` follows
-a cycle with ``ring_in_valid`` low. A packet that ends before its sixth byte is
+a cycle with ``ring_in_valid`` low. The node samples ``ring_in_valid`` during its
+own reset, so a packet may start in the first cycle after the reset when
+``ring_in_valid`` was low in the last cycle of the reset. A packet that ends before its sixth byte is
 dropped, bytes after the sixth are ignored until ``ring_in_valid`` falls, and
 bytes that arrive while the node holds or sends a packet are ignored.
 
@@ -219,15 +234,16 @@ Each output tile row inside the output plane is one burst of one to four beats
 or with its first data beat, and data beats follow in burst order with no
 other burst's beats between them. Bursts are issued in tile order, and rows in
 order inside a tile. At most 16 bursts are outstanding without a write
-response. ``wr_axi_bready`` is high except during reset.
+response. Bytes outside the strobes carry undefined data. ``wr_axi_bready`` is high except during reset.
 
 5.3 Abort
 ---------
 
 An AXI master cannot drop a transaction that the interconnect has accepted.
 On an accepted ABORT the block stops issuing read and write addresses. Every
-write burst whose address has been accepted is completed, and the beats that
-had not yet been sent carry ``wstrb`` zero. Every outstanding read beat and
+write burst whose address has been accepted or presented is completed, and
+the beats that had not yet been presented carry ``wstrb`` zero. A beat already
+presented on the W channel keeps its strobes, since AXI4 forbids changing it. Every outstanding read beat and
 write response is taken and discarded. The block then clears ``BUSY`` and
 ``ABORTING``, sets ``ABORTED``, and reports ``IDLE``.
 
@@ -254,7 +270,9 @@ while the clk domain is in reset and for at least three ``ring_clk`` periods
 after the ring node has seen the reset end. The clk side ignores requests until
 the ring node has acknowledged the reset, and after that until it has seen the
 request low. A request that the node raised before it saw the reset is
-therefore refused and has no effect.
+therefore refused and has no effect. A request that the node is waiting on when
+it sees a clk reset is answered REFUSED, even where the access ran just before
+that reset, since the reset has undone it.
 
 6.2 Reset of ring_clk
 ---------------------

@@ -519,5 +519,10 @@ high, in the group order of section 11.3. Tile ``n`` of the pass goes to output
 buffer ``n mod 2``. The tile cache holds two buffer credits, spends one before
 the first group of each tile and gets one back on each ``buffer_release``
 pulse, which the packer gives when it has read a buffer out. ``pass_done`` is a
-pulse after the write response of the pass's last burst. ``idle`` is high when
+pulse after the write response of the pass's last burst. ``buffer_release``
+comes one cycle after the last word of the tile's last row inside the plane is
+read. One write port per buffer takes at most four samples a cycle, so at five
+or six lanes the tile cache must leave ``8 - ceil(32 / LANES)`` cycles without
+``in_valid`` after the last group of each output row (one at five lanes, two at
+six), and the peak rate is then four samples a cycle. ``idle`` is high when
 no burst is open or awaiting its response.

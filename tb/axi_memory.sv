@@ -27,6 +27,7 @@ module axi_memory #(
   output logic         awready,
   input  logic [127:0] wdata,
   input  logic [15:0]  wstrb,
+  input  logic         wlast,
   input  logic         wvalid,
   output logic         wready,
   output logic [3:0]   bid,
@@ -54,6 +55,7 @@ module axi_memory #(
   int b_stall        = 0;
   bit hold_r         = 1'b0;  // no R beat while set
   bit hold_w         = 1'b0;  // wready low while set
+  bit hold_w_next    = 1'b0;  // sets hold_w after the first beat of a 3- or 4-beat burst
   int read_error[$];          // read numbers answered with SLVERR
   int write_error[$];         // burst numbers answered with SLVERR
 
@@ -237,7 +239,7 @@ module axi_memory #(
           automatic logic [31:0] address = read_address.pop_front();
           void'(read_due.pop_front());
           rresp <= read_response.pop_front();
-          rdata <= (address < 32'(16 * WORDS)) ? mem[address[31:4]] : '0;
+          rdata <= (address < 32'(16 * WORDS)) ? mem[int'(address >> 4)] : '0;
           rvalid <= 1'b1;
           read_gap = read_interval - 1;
         end else begin
@@ -265,6 +267,7 @@ module axi_memory #(
   longint unsigned response_due [$];
   logic [1:0] response_code [$];
   int beat_in_burst = 0;
+  int beats_taken = 0;       // beats of the current burst taken on W
   int bursts_accepted = 0;
   int bursts_written = 0;
   int responses_given = 0;
@@ -282,6 +285,7 @@ module axi_memory #(
       response_due.delete();
       response_code.delete();
       beat_in_burst = 0;
+      beats_taken = 0;
       bursts_accepted = 0;
       bursts_written = 0;
       responses_given = 0;
@@ -297,6 +301,12 @@ module axi_memory #(
       if (wvalid === 1'b1 && wready) begin
         beat_data.push_back(wdata);
         beat_strobe.push_back(wstrb);
+        if (hold_w_next && beats_taken == 0 && !wlast && burst_beats.size() > 0
+            && burst_beats[0] - beat_in_burst >= 3) begin
+          hold_w = 1'b1;
+          hold_w_next = 1'b0;
+        end
+        beats_taken = wlast ? 0 : beats_taken + 1;
       end
 
       // Beats are written once their burst address is known
@@ -306,7 +316,7 @@ module axi_memory #(
         automatic logic [15:0] strobe = beat_strobe.pop_front();
         if (address < 32'(16 * WORDS)) begin
           for (int b = 0; b < 16; b++)
-            if (strobe[b]) mem[address[31:4]][8*b +: 8] = data[8*b +: 8];
+            if (strobe[b]) mem[int'(address >> 4)][8*b +: 8] = data[8*b +: 8];
         end else if (strobe != 0) begin
           fail($sformatf("write outside the memory at %h", address));
         end

@@ -221,6 +221,7 @@ module islander_eis_tb;
     .awready (wr_axi_awready),
     .wdata   (wr_axi_wdata),
     .wstrb   (wr_axi_wstrb),
+    .wlast   (wr_axi_wlast),
     .wvalid  (wr_axi_wvalid),
     .wready  (wr_axi_wready),
     .bid     (wr_axi_bid),
@@ -531,7 +532,7 @@ module islander_eis_tb;
     logic [31:0] address;
     logic [127:0] word;
     address = case_register(DST_BASE) + 32'(oy) * case_register(DST_PITCH) + 32'(16 * (ox / 12));
-    word = u_memory.mem[address[31:4]];
+    word = u_memory.mem[int'(address >> 4)];
     return int'(word[10 * (ox % 12) +: 10]);
   endfunction
 
@@ -730,18 +731,17 @@ module islander_eis_tb;
 
     // write burst held at its second beat and R held until 64 reads wait
     u_memory.read_latency = 256;
+    u_memory.hold_w_next = 1'b1;
     load_case("abort45");
     program_case();
     start_pass();
     waited = 0;
-    while (!(u_write_checker.beat == 1 && u_write_checker.burst_length.size() > 0
-             && u_write_checker.burst_length[0] > 2) && waited < 100000) begin
+    while (!u_memory.hold_w && waited < 100000) begin
       clocks(1);
       waited++;
     end
-    u_memory.hold_w = 1'b1;
     u_memory.hold_r = 1'b1;
-    if (u_write_checker.beat != 1)
+    if (!u_memory.hold_w)
       fail("abort45: no write burst of three or more beats began");
     waited = 0;
     while (u_read_checker.outstanding < 64 && waited < 4000) begin
@@ -898,26 +898,22 @@ module islander_eis_tb;
     reg_expect(SRC_BASE, case_register(SRC_BASE), "SRC_BASE after the cut packet's tail");
     status_expect(IDLE | DONE, "after the ring reset");
 
-    // access in the first cycle after a ring reset
+    // access in the first cycle after a ring reset, valid low in its last cycle
     @(posedge ring_clk);
     ring_rst_n <= 1'b0;
     repeat (5) @(posedge ring_clk);
     ring_rst_n <= 1'b1;
-    repeat (2) @(posedge ring_clk);
-    u_ring.send_packet(u_ring.packet(NODE_ID, 8'h80 | 8'(SRC_PITCH), 32'h0000_0CD0));
+    @(posedge ring_clk);
     begin
       logic [47:0] answer;
       bit timed_out;
+      u_ring.send_packet(u_ring.packet(NODE_ID, 8'h80 | 8'(SRC_PITCH), 32'h0000_0CD0));
       u_ring.take_answer(answer, timed_out);
-      if (timed_out) begin
-        $display("%0d ns reset: access in the first ring cycle after reset not taken", $time);
-        reg_expect(SRC_PITCH, 32'h0000_0AB0, "SRC_PITCH after an access that was not taken");
-      end else begin
-        if (answer !== {32'h0000_0CD0, 8'hC0 | 8'(SRC_PITCH), NODE_ID})
-          fail($sformatf("answer %h to the access right after the ring reset", answer));
-        reg_expect(SRC_PITCH, 32'h0000_0CD0, "SRC_PITCH written right after the ring reset");
-      end
+      if (timed_out || answer !== {32'h0000_0CD0, 8'hC0 | 8'(SRC_PITCH), NODE_ID})
+        fail($sformatf("answer %h to the access in the first cycle after the ring reset",
+                       answer));
     end
+    reg_expect(SRC_PITCH, 32'h0000_0CD0, "SRC_PITCH written right after the ring reset");
     reg_write(SRC_PITCH, 32'h0000_0EF0);
     reg_expect(SRC_PITCH, 32'h0000_0EF0, "SRC_PITCH after the ring reset");
   endtask

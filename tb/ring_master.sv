@@ -204,8 +204,9 @@ module ring_master #(
         end else begin
           fail($sformatf("answer control %h lacks RESPONSE", answer[15:8]));
         end
-        if (request_write && answer[47:16] !== request_data)
-          fail($sformatf("write answer carries %h, written %h", answer[47:16], request_data));
+        if ((request_write || answer_refused) && answer[47:16] !== request_data)
+          fail($sformatf("%s answer carries %h, request carried %h",
+                         answer_refused ? "refused" : "write", answer[47:16], request_data));
         if (answer_refused)
           refusals++;
       end

@@ -18,3 +18,16 @@ help:
 -include $(wildcard model/*.mk)
 -include tb/bench.mk
 -include scripts/checks.mk
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_CHECKS      ?= lock,design,bench
+
+.PHONY: ci signoff-ci
+ci: model-test signoff-ci flow-ci
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)

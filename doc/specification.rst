@@ -496,6 +496,22 @@ sequence numbers. ``fill_done[slot]`` is set when every row of the slot's tile
 inside the plane has been written to the banks, and cleared when the slot is
 allocated. A fill beat (``fill_slot``, ``fill_row``, twelve samples in
 ``fill_data``) is taken in a cycle with ``fill_valid`` and ``fill_ready`` high.
+``fill_ready`` does not depend on ``fill_valid``, and a beat is written to the
+banks in the cycle after it is taken. A fill beat into a row bank that no
+issuing group reads is written in the same cycle as the group's reads.
+
+The sweep clears ``lookup_count`` and ``pass_start`` clears ``lane_count``. No
+group moves between the two, so both counts start the pass at zero. The tile
+cache issues a group on ``fill_done`` and ``lookup_count`` sampled in one cycle,
+and at the earliest one cycle after that check. The prefetcher must therefore
+clear ``fill_done[slot]`` no later than the cycle in which ``lookup_count``
+counts the group that allocated the slot. While ``abort`` is high the tile cache
+takes and drops every offered group and issues no bank read, and groups that
+were already issued finish through the lanes. A group with no lane in the plane
+still waits for its lookup and its buffer credit, enables no bank and gives
+zeros. Bank enables are exactly the banks of the neighbours that the group
+reads. The source width and height must be stable from one cycle before the
+first group of a pass, which the shadow registers ensure.
 
 11.6 Lanes
 ----------
@@ -509,7 +525,9 @@ bits 7 to 0 and ``fy`` in bits 15 to 8, then for each neighbour ``n`` (0 for
 ``16+22n``: a one-hot bank select in the low 16 bits and a one-hot sample
 position in the word in the high 6 bits. A neighbour whose selects are all
 zero reads as zero, which gives the masking of section 2.2. All lanes run in
-step, and the packer takes the output of lane 0's valid.
+step, and the packer takes the output of lane 0's valid. ``lane_start`` comes
+two cycles after a group issues, and ``out_valid`` four cycles after
+``lane_start``.
 
 11.7 Packer
 -----------

@@ -9,9 +9,8 @@ BENCH_RTL    := $(sort $(wildcard rtl/*.sv))
 BENCH_TB     := tb/bench_clocks.sv tb/axi_memory.sv tb/axi_read_checker.sv \
                 tb/axi_write_checker.sv tb/imu_driver.sv tb/ring_master.sv \
                 tb/islander_eis_tb.sv
-BENCH_CELLS  := tb/cells/ICGx2_ASAP7_75t_SL.sv \
-                $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
-                $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_64x21.v
+BENCH_CELLS  := tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/fakeram_256x64.sv \
+                tb/cells/fakeram7_64x21.sv
 BENCH_FILES  := $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)
 BENCH_CASES  := $(wildcard tests/cases/*/*.hex)
 

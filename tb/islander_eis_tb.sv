@@ -306,6 +306,17 @@ module islander_eis_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Reset pins change a quarter period after an edge, clear of the sampling edges
+  task automatic drive_rst_n(input logic level);
+    #(clk_period_ns / 4.0);
+    rst_n = level;
+  endtask
+
+  task automatic drive_ring_rst_n(input logic level);
+    #2.5;
+    ring_rst_n = level;
+  endtask
+
   function automatic string case_file(input string name, input string file);
     return $sformatf("tests/cases/%s/%s", name, file);
   endfunction
@@ -518,9 +529,9 @@ module islander_eis_tb;
 
   task automatic pulse_clk_reset(input int cycles);
     @(posedge clk);
-    rst_n <= 1'b0;
+    drive_rst_n(1'b0);
     clocks(cycles);
-    rst_n <= 1'b1;
+    drive_rst_n(1'b1);
     forget_registers();
   endtask
 
@@ -887,9 +898,9 @@ module islander_eis_tb;
       u_ring.send_bytes(bytes);
       begin
         repeat (2) @(posedge ring_clk);
-        ring_rst_n <= 1'b0;
+        drive_ring_rst_n(1'b0);
         repeat (4) @(posedge ring_clk);
-        ring_rst_n <= 1'b1;
+        drive_ring_rst_n(1'b1);
       end
     join
     u_ring.idle(300);
@@ -900,9 +911,9 @@ module islander_eis_tb;
 
     // access in the first cycle after a ring reset, valid low in its last cycle
     @(posedge ring_clk);
-    ring_rst_n <= 1'b0;
+    drive_ring_rst_n(1'b0);
     repeat (5) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    drive_ring_rst_n(1'b1);
     @(posedge ring_clk);
     begin
       logic [47:0] answer;
@@ -1171,7 +1182,18 @@ module islander_eis_tb;
   // Sequence
   // =========================================================================
 
-  realtime watchdog_ns = 2.0e6;
+  // Watchdog limits, about four times each run's length
+  function automatic realtime watchdog_ns(input string name);
+    case (name)
+      "workload":  return 60.0e3;
+      "rotation":  return 120.0e3;
+      "shutter":   return 160.0e3;
+      "handshake": return 250.0e3;
+      "registers": return 220.0e3;
+      "warm":      return 40.0e3;
+      default:     return 100.0e3;
+    endcase
+  endfunction
 
   initial begin
     rst_n = 1'b0;
@@ -1183,11 +1205,21 @@ module islander_eis_tb;
     void'($urandom(seed));
     forget_registers();
 
+    // a run that hangs ends here
+    fork
+      begin
+        #(watchdog_ns(test));
+        $display("ERROR %0d ns %s: watchdog expired in case %s", $time, test, case_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
     // both resets, long enough for the synchronizers and the tag sweep
     repeat (4) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    drive_ring_rst_n(1'b1);
     clocks(20);
-    rst_n <= 1'b1;
+    drive_rst_n(1'b1);
     clocks(100);
     repeat (8) @(posedge ring_clk);
 
@@ -1223,13 +1255,5 @@ module islander_eis_tb;
       $display("BENCH FAIL");
     $finish;
   endtask
-
-  // Watchdog: a run that hangs ends here
-  initial begin
-    #(watchdog_ns);
-    $display("ERROR %0d ns %s: watchdog expired in case %s", $time, test, case_name);
-    $display("BENCH FAIL");
-    $finish;
-  end
 
 endmodule

@@ -85,29 +85,36 @@ module ring_master #(
   // Sending
   // -------------------------------------------------------------------------
 
+  // Inputs change one step after the edge, so that no simulator can race them
+  // with the node's sampling.
+  localparam realtime DRIVE_DELAY = 1.0;
+
   // Sends bytes on consecutive cycles, then one idle cycle
   task automatic send_bytes(input logic [7:0] bytes [], input bit idle_after = 1'b1);
     sending_last = 1'b0;
     foreach (bytes[i]) begin
       @(posedge ring_clk);
-      ring_in_valid <= 1'b1;
-      ring_in_data <= bytes[i];
+      #(DRIVE_DELAY);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[i];
     end
     sent_cycle = ring_cycle;
     sent_time = $realtime;
     sending_last = 1'b1;
     if (idle_after) begin
       @(posedge ring_clk);
-      ring_in_valid <= 1'b0;
-      ring_in_data <= 8'h00;
+      #(DRIVE_DELAY);
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'h00;
     end
   endtask
 
   task automatic idle(input int cycles);
     repeat (cycles) begin
       @(posedge ring_clk);
-      ring_in_valid <= 1'b0;
-      ring_in_data <= 8'h00;
+      #(DRIVE_DELAY);
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'h00;
     end
   endtask
 

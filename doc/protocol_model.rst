@@ -76,7 +76,8 @@ passes                         any     aborts and restarts included
 ~~~~~~~~~~~~
 
 Tag lookups see a tag at once, so the tag SRAM latency, the bypass and the
-quadrants are left to the pipeline model. The bank port arbitration
+quadrants are left to the pipeline model. One tile read stands for the
+eight single-beat reads of a tile, which return in order. The bank port arbitration
 between fills and lane reads, AXI address backpressure, read errors and a
 reset of clk in mid-pass are not modelled. A reset of clk in idle is the
 same as a start, as far as the tables are concerned. Two outstanding fills
@@ -191,13 +192,15 @@ and the prefetcher RTL must follow them.
 ====== ======================================================================
 Rule   Statement
 ====== ======================================================================
-M1     Every slot has a lock count. A group that passes stage C adds one to
-       the count of each slot that it uses. The lanes subtract one in the
-       cycle in which they read that group from the banks. A slot is locked
-       while its count is nonzero.
+M1     A slot is locked from the cycle in which the first group that uses
+       it passes stage C until the lanes have read the last looked-up group
+       that uses it. The model keeps a count per slot, which each such group
+       raises and the lanes lower in the cycle in which they read the group
+       from the banks. The sequence number of the specification (section
+       5.4) gives the same lock, because the lanes read groups in order.
 M2     A group passes stage C only while fewer groups than the prefetch
-       distance are looked up and not yet read. The lock count holds the
-       prefetch distance.
+       distance are looked up and not yet read. The lock state must cover
+       the prefetch distance.
 M3     A group passes stage C in all quadrants at once or in none. It waits
        when any quadrant misses onto a locked slot, when its misses do not
        fit in the outstanding read limit, or at the prefetch distance.
@@ -224,10 +227,11 @@ M8     Stage C and the lanes use lock counts, fill state, the outstanding
        cycle later.
 M9     The lanes read group g only when g is below the looked-up count and
        the fill state of every slot that the group uses shows all 8 beats.
-M10    All tile reads carry one ARID. The fill writer keeps the slots of
-       outstanding reads in issue order and writes beat k into row bank k.
-       A beat with no read outstanding, or whose row differs from the
-       slot's fill count, is an error and has an assertion.
+M10    Reads return in issue order (interface, section 5.1). The fill
+       writer keeps the slots of outstanding reads in issue order and
+       writes tile row k into row bank k. A beat with no read outstanding,
+       or whose row differs from the slot's fill count, is an error and has
+       an assertion.
 M11    While a pass runs, a fill beat always lands in a locked slot that
        its tile owns, because the slot stays locked until its group is
        read. A beat that arrives during abort is discarded and writes
@@ -237,10 +241,13 @@ M12    Abort takes effect at the end of the cycle in which it is accepted,
        and a read issued in that cycle is sunk too. From then on there are
        no lookups, tag writes or lane reads. Idle is reported once no read
        is outstanding. The tables are left as they are.
-M13    In the cycle in which a start is accepted, and after every reset of
-       clk, the bypass entries, lock counts, fill state, looked-up count and
-       lanes' count are cleared. The sweep then clears the 64 tag entries of
-       every quadrant, and the first lookup follows the last sweep cycle.
+M13    At every start, and after every reset of clk, the bypass entries,
+       locks, fill state, looked-up count and lanes' count are cleared
+       before the first lookup, and the sweep clears the 64 tag entries of
+       every quadrant. The model clears the tables in the cycle in which the
+       start is accepted. Any cycle of the sweep is equivalent, provided
+       that no bypass entry is written to a tag SRAM during the sweep,
+       because such a write would put a stale tag back into a swept entry.
 ====== ======================================================================
 
 6 Results
@@ -321,17 +328,17 @@ model.
 =================================== ================================================ ================================================
 Test                                Stimulus                                         Expected outcome
 =================================== ================================================ ================================================
-abort_restart_same_pass             Start a pass at roll 0. Hold every read beat.    The first tile is read again (a new AR, 8
-                                    Abort in the cycle after the first AR            beats). The pass completes, and its output
-                                    handshake, then release the beats and wait for   matches the second frame.
-                                    idle. Load a new frame and start the same pass
-                                    without a reset.
+abort_restart_same_pass             Start a pass at roll 0. Hold every read beat.    The first tile's 8 rows are read again. The
+                                    Abort in the cycle after the first tile's 8      pass completes, and its output matches the
+                                    reads are accepted, then release the beats and   second frame.
+                                    wait for idle. Load a new frame and start the
+                                    same pass without a reset.
 abort_restart_colliding_tile        As abort_restart_same_pass, but the restarted    No wait beyond the sweep at the first group.
                                     pass starts 192 samples (16 tiles) to the        The pass completes, and its output matches.
                                     right, so its first tile maps onto the slot
                                     of the aborted tile.
-two_passes_same_geometry            Two passes over a 24x16 plane (one tile per      The second pass issues 4 tile reads (32
-                                    quadrant) with different frames and no reset     beats). Its output matches the second frame.
+two_passes_same_geometry            Two passes over a 24x16 plane (one tile per      The second pass issues 32 reads (8 rows of 4
+                                    quadrant) with different frames and no reset     tiles). Its output matches the second frame.
                                     between them.
 lanes_wait_for_lookup               Roll 0, scale 1.0, plane at least 17 tiles       The lanes' group count never exceeds the
                                     wide, memory latency 256 cycles with 16 reads    looked-up count (assertion). The output
@@ -339,7 +346,7 @@ lanes_wait_for_lookup               Roll 0, scale 1.0, plane at least 17 tiles  
                                     room at the first group that needs tile 16,
                                     while tile 0 sits filled and unlocked in the
                                     same slot.
-same_absent_tile_two_groups         Start on a swept cache at roll 0. The first two  One AR for the tile and no second read of it.
-                                    groups both need tile (0, 0) alone.              The looked-up count rises in two consecutive
+same_absent_tile_two_groups         Start on a swept cache at roll 0. The first two  The tile's 8 rows are read once each. The
+                                    groups both need tile (0, 0) alone.              looked-up count rises in two consecutive
                                                                                      cycles.
 =================================== ================================================ ================================================

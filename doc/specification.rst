@@ -339,7 +339,18 @@ frame identity, so without the sweep a second frame on the same geometry would
 hit on the first frame's tiles. A stale bypass entry or lock would also make the
 first group of a restarted pass wait for a fill that never comes.
 
-5.7 Fill and read arbitration
+5.7 Protocol rules
+------------------
+
+The tile lock and fill protocol and the prefetcher's lookup pipeline were
+model-checked before the prefetcher was written. The rules M1 to M13 that the
+models settled, the sizes at which they were checked and what they leave out
+are given in :doc:`protocol_model`, and they are part of this specification.
+The lock may be held as a count or as the sequence number of the last group,
+since the lanes read groups in order. With the bypass, a miss onto a slot that
+is locked by the same tile cannot occur, and the pipeline model asserts so.
+
+5.8 Fill and read arbitration
 -----------------------------
 
 A fill beat writes row bank ``r`` of both column banks at the tile's slot. Fills

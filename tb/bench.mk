@@ -14,10 +14,9 @@ BENCH_CELLS  := tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/fakeram_256x64.sv \
 BENCH_FILES  := $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)
 BENCH_CASES  := $(wildcard tests/cases/*/*.hex)
 
-# Runs, each named by its plusargs
-BENCH_RUNS   := workload rotation shutter frame stalls abort reset handshake registers \
-                history warm
-BENCH_ARGS_stalls := +seed=1
+# Runs, each named by its plusargs, test=stalls,seed=1 for +test=stalls +seed=1
+BENCH_RUNS   := workload rotation shutter frame stalls,seed=1 stalls,seed=2 abort reset \
+                handshake registers history warm
 
 .PHONY: bench bench-open bench-four-state cases
 
@@ -39,13 +38,13 @@ $(BENCH_DIR)/open/$(BENCH_TOP): $(BENCH_FILES)
 define bench_all
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  case $$run in stalls) extra="$(BENCH_ARGS_stalls)";; *) extra="";; esac; \
+	  args="+test=$$(echo $$run | sed 's/,/ +/g')"; \
 	  start=$$(date +%s.%N); \
-	  $(1) +test=$$run $$extra +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(2)$$run.log 2>&1; \
+	  $(1) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(2)$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v "^- " $(BENCH_DIR)/$(2)$$run.log | tail -n 1); \
 	  grep -h "^FIGURE" $(BENCH_DIR)/$(2)$$run.log; \
-	  printf "%-10s %6.1f s  %s\n" $$run $$seconds "$$last"; \
+	  printf "%-16s %6.1f s  %s\n" $$run $$seconds "$$last"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed

@@ -667,13 +667,15 @@ module islander_eis_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // frame: three planes on one roll history
+  // frame: three planes on one roll history, and planes past the 2048th row and 3072nd column
   // -------------------------------------------------------------------------
 
   task automatic run_frame();
     run_pass("frame_y");
     run_pass("frame_cb");
     run_pass("frame_cr");
+    run_pass("deep_rows");
+    run_pass("far_columns");
   endtask
 
   // -------------------------------------------------------------------------
@@ -693,13 +695,38 @@ module islander_eis_tb;
     u_memory.write_latency = 30;
     u_imu.jitter = 60;
     load_case("stall45");
-    u_imu.load(case_file("strip45", "imu.hex"));
-    u_imu.send_through(u_imu.count);
     program_case();
+    reg_write(ROLL_CTRL, case_register(ROLL_CTRL) | 32'h2);
+    u_imu.send_through(u_imu.count - 10);
     start_pass();
     wait_idle(status);
     check_pass(status);
     u_imu.send_through(u_imu.accepted + (u_imu.imu_valid ? 1 : 0));
+    while (!u_imu.all_sent()) clocks(1);
+    clocks(200);
+    reg_expect(ROLL, {12'h0, u_imu.roll_after(u_imu.accepted)}, "ROLL after the stream");
+
+    // ten beats back to back, past the two-entry buffer
+    u_imu.spacing = 1;
+    u_imu.jitter = 0;
+    u_imu.send_through(u_imu.count);
+    while (!u_imu.all_sent()) clocks(1);
+    clocks(600);
+    reg_expect(ROLL, {12'h0, u_imu.roll_after(u_imu.count)}, "ROLL after a burst of beats");
+    u_imu.spacing = 64;
+
+    // lanes held by the write side while reads return fast
+    u_memory.ar_stall = 0;
+    u_memory.r_stall = 0;
+    u_memory.b_stall = 0;
+    u_memory.aw_stall = 50;
+    u_memory.w_stall = 75;
+    u_memory.read_latency = 16;
+    run_pass("lock090");
+    u_memory.aw_stall = 40;
+    u_memory.w_stall = 40;
+    u_memory.b_stall = 40;
+    u_memory.read_latency = 40;
 
     // error responses on reads and writes, R every other cycle
     u_memory.read_interval = 2;
@@ -981,6 +1008,11 @@ module islander_eis_tb;
             trials++;
             if (refused) refused_count++;
 
+            // the node raised the request before it could see the reset
+            if (step == 0 && !refused)
+              fail($sformatf("%0d-cycle reset just after the write of %0d, answer not refused",
+                             widths[w], targets[t]));
+
             // registers at reset values and no pass, whatever the answer
             clocks(200);
             reg_read_settled(STATUS, value);
@@ -1190,6 +1222,7 @@ module islander_eis_tb;
       "shutter":   return 160.0e3;
       "handshake": return 250.0e3;
       "registers": return 220.0e3;
+      "stalls":    return 200.0e3;
       "warm":      return 40.0e3;
       default:     return 100.0e3;
     endcase

@@ -40,8 +40,14 @@ RATE_K = round(GYRO_LSB_DPS / 360.0 * model.TURN * 1e-6 * 2 ** 28)
 # ---------------------------------------------------------------------------
 
 class Allocator:
+    """Memory layout of one run; each run starts with a fresh memory."""
+
     def __init__(self, start):
+        self.start = start
         self.next = start
+
+    def restart(self):
+        self.next = self.start
 
     def take(self, size):
         base = self.next
@@ -294,7 +300,8 @@ def manual_case(name, title, seed, src_size, dst_size, theta, scale=model.ONE,
         regs.src_width, regs.src_height = src_size
         regs.dst_width, regs.dst_height = dst_size
         place_planes(regs)
-    cx, cy = center if center else (src_size[0] / 2, src_size[1] / 2)
+    # off-grid centre, so that every bilinear neighbour carries weight
+    cx, cy = center if center else (src_size[0] / 2 + 0.37, src_size[1] / 2 + 0.61)
     regs.center_x, regs.center_y = q16(cx), q16(cy)
     regs.scale = scale
     regs.plane = plane
@@ -327,6 +334,7 @@ def start_fraction_case(name, theta, seed):
 
 
 def workload_cases():
+    ALLOCATOR.restart()
     # The strip uses manual roll so that the IMU can stream through the pass.
     case = manual_case("strip45", "512x32 luma strip at 45 degrees", 1,
                        (400, 400), (512, 32), angle(45))
@@ -336,6 +344,7 @@ def workload_cases():
 
 
 def rotation_cases():
+    ALLOCATOR.restart()
     angles = [("rot000", 0), ("rot090", 90), ("rot180", 180), ("rot270", 270)]
     for index, (name, degrees) in enumerate(angles):
         emit(manual_case(name, f"{degrees} degrees", 10 + index, (64, 48), (40, 36),
@@ -370,6 +379,7 @@ def shutter_cases():
     Source rows are 0.6 ms apart, so keying the exposure time by the output
     row would leave several degrees of tilt at 180 degrees.
     """
+    ALLOCATOR.restart()
     for index, degrees in enumerate((0, 90, 180, 270)):
         rng = random.Random(30 + index)
         beats = imu_stream(70, 100000, 1000, degrees - 6.0, 200.0, rng)
@@ -385,6 +395,7 @@ def shutter_cases():
 
 def frame_cases():
     """Y, Cb and Cr passes of one small frame with estimated roll."""
+    ALLOCATOR.restart()
     rng = random.Random(40)
     beats = imu_stream(40, 7000, 1000, 10.0, 30.0, rng)
     luma = estimated_registers((100, 60), (90, 50), (50, 30), 20000, 150 * 256)
@@ -399,10 +410,26 @@ def frame_cases():
         emit(Case(name, f"chroma plane {plane} 50x30 to 45x25 on the luma history",
                   chroma, textured_plane(50, 30, rng), rng, estimator=y_case.estimator))
 
+    # tiles past row 2048 and column 3072 use the top bits of the tag
+    emit(manual_case("deep_rows", "rows 2048 and below of a 48x2100 plane", 41, (48, 2100),
+                     (40, 40), angle(20), center=(24.3, 2071.6)))
+    emit(manual_case("far_columns", "columns 3072 and beyond of a 3120x16 plane", 42,
+                     (3120, 16), (48, 16), angle(2), center=(3090.2, 8.4)))
+
 
 def stall_cases():
-    emit(manual_case("stall45", "45 degrees under random stalls", 50, (96, 96), (64, 48),
-                     angle(45)))
+    ALLOCATOR.restart()
+    # The IMU streams through this pass, faster than the filter takes it at times.
+    case = manual_case("stall45", "45 degrees under random stalls", 50, (96, 96), (64, 48),
+                       angle(45))
+    case.beats = imu_stream(200, 3000, 300, -20.0, 90.0, case.rng)
+    filter_registers(case.regs, 1)
+    emit(case)
+
+    # At 90 degrees a slot's next tile lies 128 source rows on, about four
+    # output tiles, so a prefetch that runs ahead meets slots still locked.
+    emit(manual_case("lock090", "90 degrees, prefetch meets locked slots", 53, (132, 272),
+                     (256, 128), angle(90)))
     emit(manual_case("errors", "error responses, 30 degrees", 51, (64, 64), (48, 40),
                      angle(30)))
     emit(manual_case("dr2_45", "DR-2, 45 degrees at 16 reads outstanding", 52,
@@ -410,6 +437,7 @@ def stall_cases():
 
 
 def abort_cases():
+    ALLOCATOR.restart()
     emit(manual_case("abort45", "DR-4, 45 degrees, aborted mid-burst", 60, (96, 96),
                      (96, 64), angle(45)))
     emit(manual_case("abort_next", "DR-4, start at a new base after the abort", 61,
@@ -427,6 +455,7 @@ def abort_cases():
 
 
 def reset_cases():
+    ALLOCATOR.restart()
     emit(manual_case("reset_mid", "pass cut by a reset of clk", 70, (96, 96), (64, 64),
                      angle(45)))
     emit(manual_case("reset_next", "pass after the reset", 71, (64, 64), (48, 40),
@@ -436,6 +465,7 @@ def reset_cases():
 
 
 def register_cases():
+    ALLOCATOR.restart()
     emit(manual_case("reg_pass", "pass for the register tests", 80, (48, 32), (48, 32),
                      angle(5)))
 
@@ -447,6 +477,7 @@ def history_cases():
     from 8 ms before the oldest entry to 8 ms after the newest, and far outside
     both ends, where the extrapolation is clamped to 2^20 ticks.
     """
+    ALLOCATOR.restart()
     rng = random.Random(90)
     first_ts = model.WORD - 40000
     beats = imu_stream(80, first_ts, 1000, -5.0, 200.0, rng)
@@ -478,6 +509,7 @@ def warm_cases():
     At scale 1/16 every tile after the first finds its source in the cache, so
     the groups run at LANES samples a cycle.
     """
+    ALLOCATOR.restart()
     emit(manual_case("warm0", "warm cache, 0 degrees, scale 1/16", 95, (32, 16), (256, 32), 0,
                      scale=0x1000, center=(16, 8)))
 

@@ -6,7 +6,10 @@
 
 module islander_eis_tb;
 
-  localparam int LANES = 4;                 // the top level's default
+  // The top level's default LANES, which tests/make_cases.py also assumes.
+  // One write port per output buffer caps the peak at four samples a cycle.
+  localparam int LANES = 4;
+  localparam int PEAK_RATE = LANES < 4 ? LANES : 4;
   localparam logic [7:0] NODE_ID = 8'h5A;
 
   // Register indices
@@ -598,7 +601,7 @@ module islander_eis_tb;
     u_imu.send_through(u_imu.count);
     start_pass();
 
-    // last write response
+    // rate from the START packet's last byte on the ring to the last write response
     start_cycle = clk_cycle;
     while (u_write_checker.responses < u_write_checker.expected_bursts
            && clk_cycle < start_cycle + 200000)
@@ -667,7 +670,7 @@ module islander_eis_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // frame: three planes on one roll history, and planes past the 2048th row and 3072nd column
+  // frame: three planes on one roll history, then tiles past row 2048 and column 3072
   // -------------------------------------------------------------------------
 
   task automatic run_frame();
@@ -1202,12 +1205,17 @@ module islander_eis_tb;
     run_pass("warm0");
 
     // tiles 1 to 7 each open with a burst for their row 0
+    if (u_write_checker.address_cycle.size() <= 32 * 7) begin
+      fail("warm0: too few bursts to time the tiles");
+      return;
+    end
     first = u_write_checker.address_cycle[32];
     last = u_write_checker.address_cycle[32 * 7];
     rate = 6.0 * 1024.0 / real'(last - first);
     $display("FIGURE warm_samples_per_kcycle %0d", int'(1000.0 * rate));
-    if (rate < 0.97 * LANES)
-      fail($sformatf("warm 0 degree tiles at %f samples a cycle, %0d expected", rate, LANES));
+    if (rate < 0.97 * PEAK_RATE)
+      fail($sformatf("warm 0 degree tiles at %f samples a cycle, %0d expected", rate,
+                     PEAK_RATE));
   endtask
 
   // =========================================================================

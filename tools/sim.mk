@@ -9,7 +9,8 @@ SIM_BUILD_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -timescale 
 sim_build = poppy verilate $(SIM_BUILD_FLAGS) --top-module $(1) -Mdir $(2) -o $(1) $(3)
 
 # $(call sim_build_open,TOP,DIR,FILES): plain Verilator, which the sign-off command uses
-sim_build_open = verilator $(SIM_BUILD_FLAGS) -j $(THREADS) --top-module $(1) -Mdir $(2) -o $(1) $(3)
+sim_build_open = verilator $(SIM_BUILD_FLAGS) -j $(THREADS) --top-module $(1) -Mdir $(2) \
+                 -o $(1) $(3)
 
 # $(call sim_four_state,TOP,SEED,FILES,PLUSARGS): compiles and runs one run in four states
 sim_four_state = poppy sim $(3) --top $(1) --timescale 1ns/1ps --seed $(2) $(4)

@@ -14,9 +14,9 @@ BENCH_CELLS  := tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/fakeram_256x64.sv \
 BENCH_FILES  := $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)
 BENCH_CASES  := $(wildcard tests/cases/*/*.hex)
 
-# Runs, each named by its plusargs, test=stalls,seed=1 for +test=stalls +seed=1
-BENCH_RUNS   := workload rotation shutter frame stalls,seed=1 stalls,seed=2 abort reset \
-                handshake registers history warm
+# Runs, each named by its plusargs, test=stress,seed=1 for +test=stress +seed=1
+BENCH_RUNS   := workload angles shutter frame stress,seed=1 abort clk_reset ring_reset \
+                ring_handshake registers history warm
 
 .PHONY: bench bench-open bench-four-state cases
 

@@ -644,12 +644,12 @@ module islander_eis_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // rotation: angles, wrap, scale and the DR-10 start fraction
+  // angles: rotations, wrap, scale, the DR-10 start fraction and a first absent tile
   // -------------------------------------------------------------------------
 
-  task automatic run_rotation();
+  task automatic run_angles();
     string names [] = '{"rot000", "rot090", "rot180", "rot270", "rot_odd", "rot_wrap",
-                        "rot_scale", "dr10_000", "dr10_090"};
+                        "rot_scale", "dr10_000", "dr10_090", "first_tile"};
     foreach (names[i]) run_pass(names[i]);
   endtask
 
@@ -682,10 +682,10 @@ module islander_eis_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // stalls: back-pressure on every port, error responses, DR-2
+  // stress: back-pressure on every port, error responses, DR-2
   // -------------------------------------------------------------------------
 
-  task automatic run_stalls();
+  task automatic run_stress();
     logic [31:0] status;
 
     // random gaps everywhere, the IMU streaming through the pass
@@ -760,11 +760,27 @@ module islander_eis_tb;
     u_memory.read_latency = 256;
     u_memory.read_limit = 16;
     run_pass("dr2_45");
+    run_pass("dr2_000");
   endtask
 
   // -------------------------------------------------------------------------
   // abort: DR-4 abort mid-burst, abort and restart, DR-3 new frames
   // -------------------------------------------------------------------------
+
+  // Starts the loaded pass with R held, aborts after its first tile's reads
+  task automatic abort_after_first_reads();
+    logic [31:0] status;
+    u_memory.hold_r = 1'b1;
+    start_pass();
+    wait_reads(8, 20000);
+    reg_write(CONTROL, ABORT);
+    u_memory.hold_r = 1'b0;
+    wait_idle(status);
+    if (status !== (IDLE | ABORTED))
+      fail($sformatf("%s: STATUS %h after the abort", case_name, status));
+    cut_pass();
+    reg_write(STATUS, STICKY);
+  endtask
 
   task automatic run_abort();
     logic [31:0] status;
@@ -818,20 +834,24 @@ module islander_eis_tb;
     u_memory.read_latency = 128;
     run_pass("abort_next");
 
-    // abort just after the first tile's reads, then the same pass again
+    // abort just after the first tile's reads with every read beat held, then
+    // the same pass on a new frame, without a reset
     load_case("restart");
     program_case();
+    abort_after_first_reads();
+    load_case("restart_b");
+    program_case();
     start_pass();
-    wait_reads(8, 20000);
-    reg_write(CONTROL, ABORT);
     wait_idle(status);
-    if (status !== (IDLE | ABORTED))
-      fail($sformatf("restart: STATUS %h after the abort", status));
-    cut_pass();
-    reg_write(STATUS, STICKY);
+    check_pass(status);
+
+    // again, then a pass whose first tile maps onto the aborted tile's slot
     expect_case_again();
+    abort_after_first_reads();
+    load_case("restart_far");
+    program_case();
     start_pass();
-    wait_idle(status);
+    wait_idle(status, 20000);
     check_pass(status);
 
     // DR-3: a second frame on the same geometry must not hit old tiles
@@ -842,10 +862,10 @@ module islander_eis_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // reset: each reset alone in mid-traffic, and access right after
+  // clk_reset: reset of clk alone in mid-traffic and with no frame, access right after
   // -------------------------------------------------------------------------
 
-  task automatic run_reset();
+  task automatic run_clk_reset();
     logic [31:0] status;
     logic [31:0] value;
     logic [31:0] rdata;
@@ -920,7 +940,23 @@ module islander_eis_tb;
     wait_idle(status);
     check_pass(status);
 
-    // reset of ring_clk alone in mid-packet; the tail is a valid write command
+  endtask
+
+  // -------------------------------------------------------------------------
+  // ring_reset: reset of ring_clk alone, mid-packet and under a pass
+  // -------------------------------------------------------------------------
+
+  task automatic run_ring_reset();
+    logic [31:0] status;
+    logic [7:0] bytes [];
+
+    // a pass, slowed by the read side, runs in the clk domain through the ring resets
+    u_memory.read_interval = 6;
+    load_case("reset_mid");
+    program_case();
+    start_pass();
+
+    // reset of ring_clk alone in mid-packet, whose tail is a valid write command
     reg_write(SRC_PITCH, 32'h0000_0AB0);
     bytes = '{NODE_ID, 8'h84, 8'hEE, 8'hEE, 8'hEE, 8'hEE, 8'hEE, 8'hEE,
               NODE_ID, 8'h83, 8'h40, 8'h33, 8'h22, 8'h11};
@@ -937,7 +973,6 @@ module islander_eis_tb;
     u_ring.expect_no_stray();
     reg_expect(SRC_PITCH, 32'h0000_0AB0, "SRC_PITCH kept through the ring reset");
     reg_expect(SRC_BASE, case_register(SRC_BASE), "SRC_BASE after the cut packet's tail");
-    status_expect(IDLE | DONE, "after the ring reset");
 
     // access in the first cycle after a ring reset, valid low in its last cycle
     @(posedge ring_clk);
@@ -957,13 +992,16 @@ module islander_eis_tb;
     reg_expect(SRC_PITCH, 32'h0000_0CD0, "SRC_PITCH written right after the ring reset");
     reg_write(SRC_PITCH, 32'h0000_0EF0);
     reg_expect(SRC_PITCH, 32'h0000_0EF0, "SRC_PITCH after the ring reset");
+
+    wait_idle(status);
+    check_pass(status);
   endtask
 
   // -------------------------------------------------------------------------
-  // handshake: DR-6 clk resets across the ring handshake
+  // ring_handshake: DR-6 clk resets across the ring handshake
   // -------------------------------------------------------------------------
 
-  task automatic run_handshake();
+  task automatic run_ring_handshake();
     int targets [] = '{CONTROL, SRC_BASE};
     int widths [] = '{2, 5, 50};
     logic [31:0] rdata;
@@ -1191,6 +1229,7 @@ module islander_eis_tb;
     run_pass("hist_span");
     run_pass("hist_before");
     run_pass("hist_after");
+    run_pass("hist_chroma180");
   endtask
 
   // -------------------------------------------------------------------------
@@ -1225,14 +1264,14 @@ module islander_eis_tb;
   // Watchdog limits, about four times each run's length
   function automatic realtime watchdog_ns(input string name);
     case (name)
-      "workload":  return 60.0e3;
-      "rotation":  return 120.0e3;
-      "shutter":   return 160.0e3;
-      "handshake": return 250.0e3;
-      "registers": return 220.0e3;
-      "stalls":    return 200.0e3;
-      "warm":      return 40.0e3;
-      default:     return 100.0e3;
+      "workload":       return 60.0e3;
+      "angles":         return 120.0e3;
+      "shutter":        return 160.0e3;
+      "stress":         return 200.0e3;
+      "ring_handshake": return 250.0e3;
+      "registers":      return 220.0e3;
+      "warm":           return 40.0e3;
+      default:          return 100.0e3;
     endcase
   endfunction
 
@@ -1266,18 +1305,19 @@ module islander_eis_tb;
 
     $display("%0d ns %s: start, clk period %0.3f ns, seed %0d", $time, test, clk_period_ns, seed);
     case (test)
-      "workload":  run_workload();
-      "rotation":  run_rotation();
-      "shutter":   run_shutter();
-      "frame":     run_frame();
-      "stalls":    run_stalls();
-      "abort":     run_abort();
-      "reset":     run_reset();
-      "handshake": run_handshake();
-      "registers": run_registers();
-      "history":   run_history();
-      "warm":      run_warm();
-      default:     fail($sformatf("unknown test '%s'", test));
+      "workload":       run_workload();
+      "angles":         run_angles();
+      "shutter":        run_shutter();
+      "frame":          run_frame();
+      "stress":         run_stress();
+      "abort":          run_abort();
+      "clk_reset":      run_clk_reset();
+      "ring_reset":     run_ring_reset();
+      "ring_handshake": run_ring_handshake();
+      "registers":      run_registers();
+      "history":        run_history();
+      "warm":           run_warm();
+      default:          fail($sformatf("unknown test '%s'", test));
     endcase
 
     finish();

@@ -357,7 +357,7 @@ def workload_cases():
     emit(case, require_single_fetch=True)
 
 
-def rotation_cases():
+def angle_cases():
     ALLOCATOR.restart()
     angles = [("rot000", 0), ("rot090", 90), ("rot180", 180), ("rot270", 270)]
     for index, (name, degrees) in enumerate(angles):
@@ -370,6 +370,10 @@ def rotation_cases():
                      0x0C000, scale=0xB000))
     emit(start_fraction_case("dr10_000", 0, 17))
     emit(start_fraction_case("dr10_090", angle(90), 18))
+
+    # the first two groups of a swept cache both need tile (0, 0) alone
+    emit(manual_case("first_tile", "two groups on one absent tile", 19, (48, 16), (32, 8), 0,
+                     center=(16.37, 4.61)))
 
 
 def estimated_registers(src_size, dst_size, center, frame_t0, row_time, offset=0, plane=0,
@@ -431,7 +435,7 @@ def frame_cases():
                      (3120, 16), (48, 16), angle(2), center=(3090.2, 8.4)))
 
 
-def stall_cases():
+def stress_cases():
     ALLOCATOR.restart()
     # The IMU streams through this pass, faster than the filter takes it at times.
     case = manual_case("stall45", "45 degrees under random stalls", 50, (96, 96), (64, 48),
@@ -449,6 +453,10 @@ def stall_cases():
     emit(manual_case("dr2_45", "DR-2, 45 degrees at 16 reads outstanding", 52,
                      (96, 96), (64, 64), angle(45)))
 
+    # 0 degrees over 20 tiles: tile 16 maps onto tile 0's slot while reads wait
+    emit(manual_case("dr2_000", "DR-2, 0 degrees across 20 tiles at 16 reads outstanding",
+                     54, (240, 24), (224, 16), 0, center=(118.37, 8.61)))
+
 
 def abort_cases():
     ALLOCATOR.restart()
@@ -456,8 +464,16 @@ def abort_cases():
                      (96, 64), angle(45)))
     emit(manual_case("abort_next", "DR-4, start at a new base after the abort", 61,
                      (96, 96), (96, 64), angle(45)))
-    emit(manual_case("restart", "aborted after the first tile's reads, then restarted",
-                     62, (64, 48), (64, 32), angle(20)))
+    # Passes aborted after their first reads and started again without reset,
+    # once with a new frame and once 192 samples (16 tiles) to the right, where
+    # the first tile maps onto the aborted tile's slot.
+    first = manual_case("restart", "0 degrees, aborted after the first tile's reads", 62,
+                        (288, 40), (64, 32), 0, center=(40.37, 20.61))
+    emit(first)
+    emit(same_geometry(first, "restart_b", "the same pass again on a new frame", 67))
+    far = same_geometry(first, "restart_far", "the pass 192 samples to the right", 68)
+    far.regs.center_x += 192 * model.ONE
+    emit(far)
     first = manual_case("dr3_a", "DR-3, 24x16 plane, first frame", 63, (24, 16), (24, 16),
                         angle(10))
     emit(first)
@@ -516,6 +532,14 @@ def history_cases():
                     beats if index == 0 else (), estimator)
         emit(case)
 
+    # chroma at 180 degrees: the last output rows need the roll at source row 0,
+    # near the oldest entry, and doubled chroma rows reach the newest
+    regs = estimated_registers((64, 64), (32, 64), (32, 32), oldest + 2000,
+                               round(span / 128 * 256), offset=angle(180), plane=1,
+                               decimation=3)
+    emit(Case("hist_chroma180", "chroma at 180 degrees across the whole history", regs,
+              textured_plane(64, 64, rng), rng, estimator=estimator))
+
 
 def warm_cases():
     """DR-9: eight 0 degree tiles from a source of 3x2 tiles.
@@ -531,10 +555,10 @@ def warm_cases():
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     workload_cases()
-    rotation_cases()
+    angle_cases()
     shutter_cases()
     frame_cases()
-    stall_cases()
+    stress_cases()
     abort_cases()
     reset_cases()
     register_cases()

@@ -28,6 +28,8 @@ module fetch_queue (
   // queue cannot fill before the tile queues.
   localparam int TILE_DEPTH  = 4;
   localparam int ORDER_DEPTH = 4 * TILE_DEPTH;
+  localparam int TILE_BITS   = $clog2(TILE_DEPTH);
+  localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
 
   function automatic logic [3:0] lowest(input logic [3:0] mask);
     return mask & (~mask + 4'd1);
@@ -44,9 +46,9 @@ module fetch_queue (
   // ---------------------------------------------------------------------------
 
   logic [ORDER_DEPTH-1:0][3:0] order;
-  logic [4:0]                  order_tail;
-  logic [4:0]                  order_issue;
-  logic [4:0]                  order_retire;
+  logic [ORDER_BITS:0]         order_tail;
+  logic [ORDER_BITS:0]         order_issue;
+  logic [ORDER_BITS:0]         order_retire;
   logic [3:0]                  issue_done;
   logic [3:0]                  retire_done;
   logic [3:0]                  issue_left;
@@ -56,8 +58,8 @@ module fetch_queue (
   logic                        issue_last;
   logic                        retire_last;
 
-  assign issue_left  = order[order_issue[3:0]] & ~issue_done;
-  assign retire_left = order[order_retire[3:0]] & ~retire_done;
+  assign issue_left  = order[order_issue[ORDER_BITS-1:0]] & ~issue_done;
+  assign retire_left = order[order_retire[ORDER_BITS-1:0]] & ~retire_done;
   assign issue_pick  = lowest(issue_left);
   assign retire_pick = lowest(retire_left);
   assign issue_last  = (issue_left & ~issue_pick) == 4'd0;
@@ -69,7 +71,7 @@ module fetch_queue (
 
   always_ff @(posedge clk) begin
     if (push != 4'd0) begin
-      order[order_tail[3:0]] <= push;
+      order[order_tail[ORDER_BITS-1:0]] <= push;
     end
   end
 
@@ -82,12 +84,12 @@ module fetch_queue (
       retire_done  <= '0;
     end else begin
       if (push != 4'd0) begin
-        order_tail <= order_tail + 5'd1;
+        order_tail <= order_tail + 1'b1;
       end
 
       if (issue_take) begin
         if (issue_last) begin
-          order_issue <= order_issue + 5'd1;
+          order_issue <= order_issue + 1'b1;
           issue_done  <= '0;
         end else begin
           issue_done <= issue_done | issue_pick;
@@ -96,7 +98,7 @@ module fetch_queue (
 
       if (retire_take) begin
         if (retire_last) begin
-          order_retire <= order_retire + 5'd1;
+          order_retire <= order_retire + 1'b1;
           retire_done  <= '0;
         end else begin
           retire_done <= retire_done | retire_pick;
@@ -114,17 +116,17 @@ module fetch_queue (
 
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_quadrant
     logic [TILE_DEPTH-1:0][15:0] tile;
-    logic [2:0]                  tail;
-    logic [2:0]                  issued;
-    logic [2:0]                  retired;
+    logic [TILE_BITS:0]          tail;
+    logic [TILE_BITS:0]          issued;
+    logic [TILE_BITS:0]          retired;
 
-    assign room[quadrant]        = !((tail[2] != retired[2]) && (tail[1:0] == retired[1:0]));
-    assign issue_head[quadrant]  = tile[issued[1:0]];
-    assign retire_head[quadrant] = tile[retired[1:0]];
+    assign room[quadrant]        = (tail - retired) != (TILE_BITS + 1)'(TILE_DEPTH);
+    assign issue_head[quadrant]  = tile[issued[TILE_BITS-1:0]];
+    assign retire_head[quadrant] = tile[retired[TILE_BITS-1:0]];
 
     always_ff @(posedge clk) begin
       if (push[quadrant]) begin
-        tile[tail[1:0]] <= push_tile[quadrant];
+        tile[tail[TILE_BITS-1:0]] <= push_tile[quadrant];
       end
     end
 
@@ -135,13 +137,13 @@ module fetch_queue (
         retired <= '0;
       end else begin
         if (push[quadrant]) begin
-          tail <= tail + 3'd1;
+          tail <= tail + 1'b1;
         end
         if (issue_take && issue_pick[quadrant]) begin
-          issued <= issued + 3'd1;
+          issued <= issued + 1'b1;
         end
         if (retire_take && retire_pick[quadrant]) begin
-          retired <= retired + 3'd1;
+          retired <= retired + 1'b1;
         end
       end
     end

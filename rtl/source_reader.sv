@@ -81,41 +81,48 @@ module source_reader (
   // Tile base address
   // ---------------------------------------------------------------------------
 
-  // SRC_BASE + 16*tx is formed when a tile is taken, then 8*ty*SRC_PITCH is
-  // added one bit of ty a cycle, low bit first.
+  // SRC_BASE + 16*tx is added in the first cycle after a tile is taken, then
+  // 8*ty*SRC_PITCH one bit of ty a cycle, low bit first.
   logic        base_held;
+  logic        base_first;
+  logic [8:0]  base_x;
   logic [31:0] base_address;
   logic [31:0] base_step;
   logic [8:0]  base_count;
   logic [2:0]  base_last_row;
   logic        base_ready;
-  logic        base_hand;
-  logic [8:0]  issue_x;
+  logic        base_handoff;
   logic [8:0]  issue_y;
 
-  assign issue_x    = {issue_tile[7:0], issue_quadrant[0]};
   assign issue_y    = {issue_tile[15:8], issue_quadrant[1]};
-  assign base_ready = base_held && (base_count == 9'd0);
+  assign base_ready = base_held && !base_first && (base_count == 9'd0);
   // A new tile waits for the base stage to empty, which keeps the address
   // handshake away from the queue pointers.
   assign issue_take = issue_valid && !abort && !base_held;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      base_held <= 1'b0;
-    end else if (issue_take) begin
-      base_held <= 1'b1;
-    end else if (base_hand) begin
-      base_held <= 1'b0;
+      base_held  <= 1'b0;
+      base_first <= 1'b0;
+    end else begin
+      base_first <= issue_take;
+      if (issue_take) begin
+        base_held <= 1'b1;
+      end else if (base_handoff) begin
+        base_held <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_take) begin
-      base_address  <= cfg_src_base + {19'd0, issue_x, 4'd0};
+      base_x        <= {issue_tile[7:0], issue_quadrant[0]};
+      base_address  <= cfg_src_base;
       base_step     <= {cfg_src_pitch[28:0], 3'd0};
       base_count    <= issue_y;
       base_last_row <= last_row(issue_y, height_last);
+    end else if (base_first) begin
+      base_address <= base_address + {19'd0, base_x, 4'd0};
     end else if (base_count != 9'd0) begin
       if (base_count[0]) begin
         base_address <= base_address + base_step;
@@ -136,8 +143,8 @@ module source_reader (
   logic       request_held_next;
 
   assign request_done      = address_taken && (request_row == request_last_row);
-  assign base_hand         = base_ready && !abort && (!request_held || request_done);
-  assign request_held_next = base_hand || (request_held && !request_done && !flush);
+  assign base_handoff      = base_ready && !abort && (!request_held || request_done);
+  assign request_held_next = base_handoff || (request_held && !request_done && !flush);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,7 +157,7 @@ module source_reader (
   end
 
   always_ff @(posedge clk) begin
-    if (base_hand) begin
+    if (base_handoff) begin
       araddr           <= base_address;
       request_row      <= 3'd0;
       request_last_row <= base_last_row;

@@ -281,7 +281,7 @@ module tile_prefetcher #(
     logic        lookup_recent_match;
     logic        lookup_prior_match;
 
-    // Lookup: the bypass serves an index that it holds, else the tag SRAM is read
+    // The bypass serves a lookup whose index it holds, else the tag SRAM is read
     assign lookup_tile[quadrant]  = tile_of(lookup_entry.tile_x, lookup_entry.tile_y, quadrant);
     assign lookup_index[quadrant] = index_of(lookup_tile[quadrant]);
     assign lookup_recent_match    = recent_valid[quadrant] && (index_of(recent_tile[quadrant]) == lookup_index[quadrant]);
@@ -291,7 +291,7 @@ module tile_prefetcher #(
     assign reading[quadrant]      = lookup_entry.need[quadrant] && !lookup_recent_match && !lookup_prior_match;
     assign forced[quadrant]       = prior_valid[quadrant] && !prior_written[quadrant];
 
-    // Compare: the newest bypass entry for the index wins over captured data
+    // The newest bypass entry for the index wins over the captured word
     assign compare_tile[quadrant]  = tile_of(compare_entry.tile_x, compare_entry.tile_y, quadrant);
     assign compare_index[quadrant] = index_of(compare_tile[quadrant]);
     assign word                    = tag_rdata[21 * quadrant +: 21];

@@ -17,7 +17,7 @@ module imu_driver #(
   // Beats with the roll that each leaves in ROLL, bits 159:128
   logic [159:0] beats [ENTRIES];
   int count = 0;
-  int next = 0;              // next beat to present
+  int next = 1;              // next beat to present, from one
   int limit = 0;             // beats up to this one are sent
   int accepted = 0;
   int spacing = 64;          // mean cycles from beat to beat

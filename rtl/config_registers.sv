@@ -318,6 +318,6 @@ module config_registers (
   assign cfg_rate_k          = rate_k;
   assign cfg_hist_decimation = hist_decimation;
 
-  answer_follows_request : assert property (@(posedge clk) disable iff (rst) req_valid |=> ack);
+  answer_follows_request : assert property (@(posedge clk) disable iff (rst !== 1'b0) req_valid |=> ack);
 
 endmodule

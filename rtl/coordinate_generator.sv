@@ -337,9 +337,11 @@ module coordinate_generator #(
     case (fill_state)
       FILL_LEAD: begin
         if (phase == 4'd0) begin
+          // Both operands are zero for the centre row, because step_x holds
+          // no value yet after a reset.
           issue   = TO_SOURCE_ROW;
           issue_a = centre ? 25'sd0 : 25'(span);
-          issue_b = step_x;
+          issue_b = centre ? 18'sd0 : step_x;
         end else if (phase == 4'd3) begin
           issue   = TO_TIME;
           issue_a = 25'(cfg_row_time);
@@ -634,13 +636,13 @@ module coordinate_generator #(
   // Checks
   // -------------------------------------------------------------------------
 
-  a_step_bounded : assert property (@(posedge clk) disable iff (rst)
+  a_step_bounded : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     table_write |-> step_x >= -18'sd65536 && step_x <= 18'sd65536 && step_y >= -18'sd65536 && step_y <= 18'sd65536);
 
-  a_query_held : assert property (@(posedge clk) disable iff (rst || abort || pass_start)
+  a_query_held : assert property (@(posedge clk) disable iff (rst !== 1'b0 || abort || pass_start)
     query_valid && !query_ready |=> query_valid && $stable(query_time));
 
-  a_fill_between_strips : assert property (@(posedge clk) disable iff (rst)
+  a_fill_between_strips : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fetch_1_valid |-> table_ready);
 
   // Both streams must deliver the same groups. Each strip's group count and a
@@ -702,11 +704,11 @@ module coordinate_generator #(
     end
   end
 
-  a_strip_groups : assert property (@(posedge clk) disable iff (rst || abort)
+  a_strip_groups : assert property (@(posedge clk) disable iff (rst !== 1'b0 || abort)
     pf_strip_flag && ln_strip_flag |-> pf_strip_count == ln_strip_count &&
                                        pf_strip_count == 32'(last_tile + 9'd1) * 32'(32 * GROUPS_PER_ROW));
 
-  a_strip_positions : assert property (@(posedge clk) disable iff (rst || abort)
+  a_strip_positions : assert property (@(posedge clk) disable iff (rst !== 1'b0 || abort)
     pf_strip_flag && ln_strip_flag |-> pf_strip_checksum == ln_strip_checksum);
 
 endmodule

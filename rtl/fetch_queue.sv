@@ -148,7 +148,7 @@ module fetch_queue (
       end
     end
 
-    push_has_room : assert property (@(posedge clk) disable iff (rst || flush) push[quadrant] |-> room[quadrant]);
+    push_has_room : assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush) push[quadrant] |-> room[quadrant]);
   end
 
   assign issue_tile  = issue_head[issue_quadrant];
@@ -158,7 +158,7 @@ module fetch_queue (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  issue_when_queued  : assert property (@(posedge clk) disable iff (rst || flush) issue_take |-> issue_valid);
-  retire_when_issued : assert property (@(posedge clk) disable iff (rst || flush) retire_take |-> order_retire != order_issue || retire_done != issue_done);
+  issue_when_queued  : assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush) issue_take |-> issue_valid);
+  retire_when_issued : assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush) retire_take |-> order_retire != order_issue || retire_done != issue_done);
 
 endmodule

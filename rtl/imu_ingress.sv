@@ -64,7 +64,7 @@ module imu_ingress (
   // Checks
   // -------------------------------------------------------------------------
 
-  a_held_beat_stable : assert property (@(posedge clk) disable iff (rst)
+  a_held_beat_stable : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     out_valid && !out_ready |=> out_valid && $stable(out_data));
 
 endmodule

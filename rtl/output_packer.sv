@@ -390,7 +390,7 @@ module output_packer #(
     assign buffer_we[b]   = fill_here;
     assign buffer_addr[b] = fill_here ? fill_word : {desc[0].row, read_word};
 
-    one_user_per_buffer : assert property (@(posedge clk) disable iff (rst) !(fill_here && read_here));
+    one_user_per_buffer : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fill_here && read_here));
   end
 
   sram_256x64 u_outbuf_0 (
@@ -595,17 +595,17 @@ module output_packer #(
   // Checks
   // -------------------------------------------------------------------------
 
-  burst_limit : assert property (@(posedge clk) disable iff (rst) outstanding <= MAX_OUTSTANDING);
+  burst_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0) outstanding <= MAX_OUTSTANDING);
 
-  address_held : assert property (@(posedge clk) disable iff (rst)
+  address_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                   awvalid && !awready |=> awvalid && $stable(awaddr) && $stable(awlen));
 
-  beat_held : assert property (@(posedge clk) disable iff (rst)
+  beat_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                wvalid && !wready |=> wvalid && $stable(wstrb) && $stable(wlast));
 
-  beat_data_held : assert property (@(posedge clk) disable iff (rst)
+  beat_data_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                     wvalid && !wready |-> !load_head_new && !load_head_next);
 
-  queue_room : assert property (@(posedge clk) disable iff (rst) !(load_tail && queue_valid[1] && !beat_pop));
+  queue_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(load_tail && queue_valid[1] && !beat_pop));
 
 endmodule

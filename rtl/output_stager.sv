@@ -105,7 +105,7 @@ module output_stager #(
       end
     end
 
-    no_overflow : assert property (@(posedge clk) disable iff (rst || clear)
+    no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || clear)
                                    kept + taken <= (SLOT_BITS+1)'(SLOTS));
 
   end

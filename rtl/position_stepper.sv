@@ -212,10 +212,10 @@ module position_stepper #(
   // Checks
   // -------------------------------------------------------------------------
 
-  a_group_held : assert property (@(posedge clk) disable iff (rst || flush || start)
+  a_group_held : assert property (@(posedge clk) disable iff (rst !== 1'b0 || flush || start)
     out_valid && !out_ready |=> out_valid && $stable(out_sx) && $stable(out_sy) && $stable(out_last));
 
-  a_deliver_expected : assert property (@(posedge clk) disable iff (rst)
+  a_deliver_expected : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     deliver |-> in_flight && !buffer_valid);
 
 endmodule

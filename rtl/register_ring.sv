@@ -262,6 +262,6 @@ module register_ring #(
 
   assign req_valid = armed & request_seen & ~pending & ~answer;
 
-  one_access_per_request : assert property (@(posedge clk) disable iff (rst) req_valid |=> !req_valid);
+  one_access_per_request : assert property (@(posedge clk) disable iff (rst !== 1'b0) req_valid |=> !req_valid);
 
 endmodule

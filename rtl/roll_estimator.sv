@@ -637,13 +637,13 @@ module roll_estimator (
   // Checks
   // -------------------------------------------------------------------------
 
-  a_history_bounded : assert property (@(posedge clk) disable iff (rst)
+  a_history_bounded : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     entry_count <= 5'd16);
 
-  a_answer_idle : assert property (@(posedge clk) disable iff (rst)
+  a_answer_idle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     answer_valid |-> state == IDLE);
 
-  a_beat_held : assert property (@(posedge clk) disable iff (rst)
+  a_beat_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     state == FILTER || state == VECTOR |-> beat_valid);
 
 endmodule

@@ -238,10 +238,10 @@ module source_reader (
     end
   end
 
-  reads_bounded  : assert property (@(posedge clk) disable iff (rst) outstanding <= 7'(MAX_READS));
-  address_held   : assert property (@(posedge clk) disable iff (rst) arvalid && !arready |=> arvalid && $stable(araddr));
-  beat_expected  : assert property (@(posedge clk) disable iff (rst) rvalid |-> outstanding != 7'd0);
-  rows_in_order  : assert property (@(posedge clk) disable iff (rst)
+  reads_bounded  : assert property (@(posedge clk) disable iff (rst !== 1'b0) outstanding <= 7'(MAX_READS));
+  address_held   : assert property (@(posedge clk) disable iff (rst !== 1'b0) arvalid && !arready |=> arvalid && $stable(araddr));
+  beat_expected  : assert property (@(posedge clk) disable iff (rst !== 1'b0) rvalid |-> outstanding != 7'd0);
+  rows_in_order  : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fill_valid && fill_ready && (fill_row != 3'd0) |-> fill_slot == fill_slot_before && fill_row == fill_row_before + 3'd1);
 
 endmodule

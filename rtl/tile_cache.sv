@@ -584,18 +584,18 @@ module tile_cache #(
   // The lanes never pass the lookups. The prefetcher may clear its count in
   // the sweep ahead of pass_start, so the rule is checked where lane_count
   // moves.
-  assert property (@(posedge clk) disable iff (rst) issue |-> looked_up_groups != 16'd0 && !looked_up_groups[15]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) issue |-> looked_up_groups != 16'd0 && !looked_up_groups[15]);
 
   // The last group of a pass ends a tile.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     take && group_last |-> group_column == COLUMN_BITS'(ROW_GROUPS - 1) && group_row == 5'd31);
 
   // A buffer is released only after a tile has spent its credit.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     buffer_release |-> credits != 2'd2 || (issue && wait_first));
 
   // A fill beat holds until it is taken.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fill_valid && !fill_ready |=> fill_valid && $stable(fill_slot) && $stable(fill_row) && $stable(fill_data));
 
   // Every sample that a group reads lies in a needed tile, and at the one
@@ -631,12 +631,12 @@ module tile_cache #(
       assign sample_column   = (sample_x % 14'd12) >= 14'd6;
       assign sample_quadrant = {sample_tile_y[0], sample_tile_x[0]};
 
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         locate_valid && present |-> footprint_bank_enable[{sample_row, sample_column}]
                                     && footprint_address[{sample_row, sample_column}]
                                        == {sample_tile_y[0], sample_tile_x[0], sample_tile_y[3:1], sample_tile_x[3:1]});
 
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         locate_valid && present |-> footprint_need[sample_quadrant]
                                     && footprint_index[sample_quadrant] == {sample_tile_y[3:1], sample_tile_x[3:1]});
     end

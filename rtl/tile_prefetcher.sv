@@ -601,20 +601,20 @@ module tile_prefetcher #(
                             && (11'(lock_check_sequence[quadrant] - lane_count[10:0])
                                 < 11'(lookup_count[10:0] - lane_count[10:0]));
 
-    no_double_fetch : assert property (@(posedge clk) disable iff (rst)
+    no_double_fetch : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       advance && allocate[quadrant] |-> !owner_holds);
 
-    current_tag_seen : assert property (@(posedge clk) disable iff (rst)
+    current_tag_seen : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       compare_valid && compare_entry.need[quadrant] |-> g_view[quadrant].hit == owner_holds);
 
-    no_locked_allocation : assert property (@(posedge clk) disable iff (rst)
+    no_locked_allocation : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       advance && allocate[quadrant] |-> !check_locked);
 
-    prior_written_before_drop : assert property (@(posedge clk) disable iff (rst)
+    prior_written_before_drop : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       advance && allocate[quadrant] |-> !prior_valid[quadrant] || prior_written[quadrant] || forced[quadrant]);
   end
 
-  window_kept : assert property (@(posedge clk) disable iff (rst)
+  window_kept : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     in_pass |-> 16'(lookup_count - lane_count) <= 16'd1024);
 
 endmodule

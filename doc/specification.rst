@@ -430,11 +430,40 @@ does on its own, and what the ports show during reset, is stated in
 10 Sizing
 =========
 
-``LANES`` sets the size at about 7,000 cells a lane. It lies between 3 and 6 and
-is planned at 4, which gives a peak rate of four output samples a cycle. The
+``LANES`` sets the size. It lies between 3 and 6 and was planned at 4, which
+gives a peak rate of four output samples a cycle. A row of 32 outputs takes
+``ceil(32 / LANES)`` groups, so the peak rate is ``32 / ceil(32 / LANES)``
+samples a cycle, at most four (2.91 at three lanes). The
 first synthesis, counted by unit with the hierarchy kept, sets ``LANES`` to come
-nearest 50,000 cells. The count and the choice are recorded here once that
-synthesis has run.
+nearest 50,000 cells.
+
+The first synthesis of the whole RTL counted 59,175 cells at four lanes and
+54,220 at three, both before scan (``make synth``, SS libraries, registers
+kept). Three lanes come nearest 50,000, so ``LANES`` is 3. The count by unit
+at three lanes follows.
+
+======================  ======  =======
+unit                    cells   planned
+======================  ======  =======
+coordinate_generator    13,784  6,500
+tile_prefetcher         12,548  6,500
+bilinear_lane (x3)      10,603  19,500
+roll_estimator          6,792   4,000
+tile_cache              4,387   1,000
+output_packer           2,562   2,500
+config_registers        2,426   3,000
+imu_ingress             670     500
+register_ring           304     (above)
+pass_controller         31      (above)
+top level               113
+total                   54,220  43,500
+======================  ======  =======
+
+The plan's split underestimated the units outside the lanes. The per-row
+table (3,200 bits), the 16-entry roll history, and the prefetcher's lock table
+of 256 slots with 12 bits each are all needed, and every register of the kit
+costs a flop and an inverter, since the kit's flop has only an inverted
+output.
 
 11 Unit interfaces
 ==================

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module islander_eis #(
-  parameter int         LANES        = 4,
+  parameter int         LANES        = 3,
   parameter logic [7:0] RING_NODE_ID = 8'h5A
 ) (
   input  logic         clk,

@@ -8,8 +8,11 @@ module islander_eis_tb;
 
   // The top level's default LANES, which tests/make_cases.py also assumes.
   // One write port per output buffer caps the peak at four samples a cycle.
-  localparam int LANES = 4;
-  localparam int PEAK_RATE = LANES < 4 ? LANES : 4;
+  localparam int LANES = 3;
+  // A row of 32 outputs takes ceil(32 / LANES) groups, one a cycle, and the
+  // packer's write port takes at most four samples a cycle.
+  localparam int ROW_GROUPS = (32 + LANES - 1) / LANES;
+  localparam real PEAK_RATE = LANES < 4 ? 32.0 / ROW_GROUPS : 4.0;
   localparam logic [7:0] NODE_ID = 8'h5A;
 
   // Register indices
@@ -1253,7 +1256,7 @@ module islander_eis_tb;
     rate = 6.0 * 1024.0 / real'(last - first);
     $display("FIGURE warm_samples_per_kcycle %0d", int'(1000.0 * rate));
     if (rate < 0.97 * PEAK_RATE)
-      fail($sformatf("warm 0 degree tiles at %f samples a cycle, %0d expected", rate,
+      fail($sformatf("warm 0 degree tiles at %f samples a cycle, %f expected", rate,
                      PEAK_RATE));
   endtask
 

@@ -31,7 +31,7 @@ DESCRIPTIONS = {
 # Bench constants
 # ---------------------------------------------------------------------------
 
-LANES = 4                    # the top level's default, as the bench assumes
+LANES = 3                    # the top level's default, as the bench assumes
 MEMORY_BYTES = 1 << 20       # memory model window
 PAGE = 4096
 DEGREE = model.TURN / 360.0

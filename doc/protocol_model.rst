@@ -350,3 +350,16 @@ same_absent_tile_two_groups         Start on a swept cache at roll 0. The first 
                                     groups both need tile (0, 0) alone.              looked-up count rises in two consecutive
                                                                                      cycles.
 =================================== ================================================ ================================================
+
+The directed cases stand in the testbench under the names below, each in the
+run that its plusargs give.
+
+=================================== ============================ ==================
+Counterexample test                 Bench case                   Run
+=================================== ============================ ==================
+abort_restart_same_pass             restart, restart_b           ``+test=abort``
+abort_restart_colliding_tile        restart_far                  ``+test=abort``
+two_passes_same_geometry            dr3_a, dr3_b                 ``+test=abort``
+lanes_wait_for_lookup               dr2_000                      ``+test=stress``
+same_absent_tile_two_groups         first_tile                   ``+test=angles``
+=================================== ============================ ==================

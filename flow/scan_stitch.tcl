@@ -161,6 +161,31 @@ proc members {units} {
   return $found
 }
 
+# A ring of first stages leads every member, so no unit starts in it: start one at each flop
+# that no unit holds yet, and report how many there were.
+set placed [dict create]
+foreach member [members [concat $core_units $ring_units]] {
+  dict set placed $member 1
+}
+set unled 0
+foreach flop $flops {
+  if {[dict exists $placed $flop]} continue
+  set unit [list $flop]
+  dict set placed $flop 1
+  while {[info exists follower([lindex $unit end])] && ![dict exists $placed $follower([lindex $unit end])]} {
+    lappend unit $follower([lindex $unit end])
+    dict set placed [lindex $unit end] 1
+  }
+  incr unled [llength $unit]
+  lassign [centre $flop] x y
+  if {$domain($flop) eq "clk"} {
+    lappend core_units [list $unit $x $y]
+  } else {
+    lappend ring_units [list $unit $x $y]
+  }
+}
+puts "scan: $unled flops in rings of first stages"
+
 if {[llength [members [concat $core_units $ring_units]]] != [llength $flops]} {
   error "scan: the units hold [llength [members [concat $core_units $ring_units]]] of [llength $flops] flops"
 }

@@ -24,7 +24,7 @@ help:
 # ---------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_CHECKS      ?= lock,design,bench
+CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff-ci
 ci: model-test signoff-ci flow-ci

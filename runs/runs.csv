@@ -2,3 +2,4 @@ run,rtl,stage,setup_wns_ps,setup_tns_ps,hold_ps,overflow,drc,cell_area_um2,utili
 bringup_1_macro_edge,stand-in,7_place,-33.9,-279.9,n/a,n/a,n/a,8471.7,54.3,flow checks failed: 4 tag SRAMs and 1 output buffer 4 to 36 nm over the core edge
 bringup_2_chain_units,stand-in,7_place,-511.9,-4531.8,n/a,n/a,n/a,8454.8,54.3,flow checks failed: 251 scan flops off the chains and unconstrained at SI
 bringup_3_placed,stand-in,7_place,-36.7,-328.6,n/a,n/a,n/a,8453.2,54.3,flow checks pass; placed netlist equivalent to the RTL; floorplan check 94 of 94
+place_1_real_rtl,whole RTL LANES 3,7_place,-25.7,-70.9,n/a,n/a,n/a,10062.8,55.1,flow checks pass; floorplan check 94 of 94; placed netlist equivalent to the RTL; early sign-off passes

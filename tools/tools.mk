@@ -6,6 +6,9 @@ SYNTH   := gatesyn
 PNR     := laypnr -no_init -exit
 EQCHECK := eqcheck
 
+# Layout steps source their tool's own commands from here by name (flow/setup.tcl, run_hook).
+export FLOW_HOOKS := tools/hooks
+
 # ---------------------------------------------------------------- synthesis
 SYNTH_DIR := $(BUILD)/flow/synth
 

@@ -44,3 +44,27 @@ set lockup_cell        DLLx1_ASAP7_75t_R
 # ---------------------------------------------------------------- placement
 set place_density      0.60
 set place_seed         1
+
+# ---------------------------------------------------------------- clock tree
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_tree_skew    40
+set clock_max_insertion 350
+set clock_max_skew     80
+set clock_ndr_levels   root_only
+set trunk_layers       M6-M7
+set macro_stand_in     SDFHx1_ASAP7_75t_SL
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+set macro_stand_in_reach 4
+
+# ---------------------------------------------------------------- repair
+set setup_margin       10
+set hold_margin        10
+set eco_hold_margin    5
+
+# ---------------------------------------------------------------- routing
+set route_adjustment   0.25
+set top_routing_layer  M7
+set route_iterations   64
+set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# flow.mk : layout flow from RTL to the placed design
+# flow.mk : layout flow from RTL to the routed design and its GDS
 # ---------------------------------------------------------------------------
 
 # ---------------------------------------------------------------- kit
@@ -14,6 +14,7 @@ SLOW_LIBS       := $(foreach vt,$(FLAVOURS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_n
                      $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+FAST_LIBS       := $(subst _SS_,_FF_,$(SLOW_LIBS))
 MACRO_SLOW_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x21.lib
 TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS       := $(foreach tag,$(LEF_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
@@ -38,8 +39,8 @@ SHIFT_SDC := constraints/shift.sdc
 FLOW_DIR  := $(BUILD)/flow
 NETLIST   := $(FLOW_DIR)/synth/$(DESIGN).v
 
-export DESIGN THREADS PLATFORM_DIR SLOW_LIBS MACRO_SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
-export DONT_USE_CELLS SYNTH_DONT_USE CLOCK_GATE_CELL RTL_FILES UNITS FUNC_SDC FLOW_DIR NETLIST
+export DESIGN THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export DONT_USE_CELLS SYNTH_DONT_USE CLOCK_GATE_CELL RTL_FILES UNITS FUNC_SDC SHIFT_SDC FLOW_DIR NETLIST
 
 # ---------------------------------------------------------------- content stamps
 # A stage runs again only when the content of its inputs changes. Each stamp holds a hash of its
@@ -80,6 +81,85 @@ $(eval $(call stage,6_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/6_scan_stitch
 $(eval $(call stage,7_place,flow/place.tcl,$(FLOW_DIR)/7_place.odb,6_scan_stitch,$(FLOW_DIR)/6_scan_stitch.odb))
 $(eval $(call stage,7_netlist,flow/netlist.tcl,$(FLOW_DIR)/7_place_equiv.v,7_place,$(FLOW_DIR)/7_place.odb))
 
+# ---------------------------------------------------------------- clock tree, routing and repair
+# Stages behind the tree also read the shift constraints, the mode and corner set-up and the
+# layout tool's hooks.
+TREE_INPUTS := flow/modes.tcl $(SHIFT_SDC) $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
+
+define tree_stage
+$(FLOW_DIR)/$(1).sha256: $(FLOW_DIR)/$(4).sha256 FORCE
+	$$(call stamp,$(1),$(2) $(TREE_INPUTS) $(FLOW_DIR)/$(4).sha256 $(FLOW_SCRIPTS) $(FUNC_SDC),$(DONT_USE_CELLS) $(THREADS))
+$(3): $(FLOW_DIR)/$(1).sha256 | $(5)
+	$$(call run,$(1),$(2))
+endef
+
+$(eval $(call tree_stage,8_cts,flow/cts.tcl,$(FLOW_DIR)/8_cts.odb,7_place,$(FLOW_DIR)/7_place.odb))
+$(eval $(call tree_stage,9_global_route,flow/global_route.tcl,$(FLOW_DIR)/9_global_route.odb,8_cts,$(FLOW_DIR)/8_cts.odb))
+$(eval $(call tree_stage,10_route,flow/route.tcl,$(FLOW_DIR)/10_route.odb,9_global_route,$(FLOW_DIR)/9_global_route.odb))
+$(eval $(call tree_stage,11_eco,flow/eco.tcl,$(FLOW_DIR)/11_eco.odb,10_route,$(FLOW_DIR)/10_route.odb))
+
+FINAL_STAGE := 11_eco
+FINAL_DEF   := $(FLOW_DIR)/$(FINAL_STAGE).def
+TREE_STAGES := 8_cts 9_global_route $(FINAL_STAGE)
+
+$(foreach stage,$(TREE_STAGES),$(FLOW_DIR)/reports/$(stage)_summary.txt): \
+$(FLOW_DIR)/reports/%_summary.txt: $(FLOW_DIR)/%.odb flow/stage_report.tcl
+	$(call run,report_$*,flow/stage_report.tcl,REPORT_STAGE=$*)
+	@tail -n +2 $@ | head -5
+
+# ---------------------------------------------------------------- clock report
+# Arrivals at every clock sink, one corner a session, after the tree and after routing.
+CLOCK_STAGES  := 8_cts $(FINAL_STAGE)
+CLOCK_REPORT   = python3 scripts/clock_report.py --config flow/config.tcl
+
+$(FLOW_DIR)/reports/clock_%_slow.tsv: $(FLOW_DIR)/%.odb flow/clock_report.tcl
+	$(call run,clock_$*_slow,flow/clock_report.tcl,CLOCK_STAGE=$* CLOCK_CORNER=slow CLOCK_TSV=$@)
+
+$(FLOW_DIR)/reports/clock_%_fast.tsv: $(FLOW_DIR)/%.odb flow/clock_report.tcl
+	$(call run,clock_$*_fast,flow/clock_report.tcl,CLOCK_STAGE=$* CLOCK_CORNER=fast CLOCK_TSV=$@)
+
+.PHONY: clock-report clock-report-fault
+clock-report: $(foreach stage,$(CLOCK_STAGES),$(FLOW_DIR)/reports/clock_$(stage)_slow.tsv $(FLOW_DIR)/reports/clock_$(stage)_fast.tsv)
+	@status=0; for stage in $(CLOCK_STAGES); do \
+	  $(CLOCK_REPORT) --out $(FLOW_DIR)/reports/clock_$$stage.txt \
+	    $(FLOW_DIR)/reports/clock_$${stage}_slow.tsv $(FLOW_DIR)/reports/clock_$${stage}_fast.tsv > /dev/null || status=1; \
+	  grep -E "^  (slow|fast):|^MISS|^clock report" $(FLOW_DIR)/reports/clock_$$stage.txt | sed "s/^/$$stage /"; \
+	done; exit $$status
+
+# The report must fail on a routed table in which one SRAM clock pin arrives at 420 ps.
+clock-report-fault: $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_slow.tsv $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_fast.tsv
+	@mkdir -p $(FLOW_DIR)/tests
+	@sed -f tests/cases/clock_late_macro.sed $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_slow.tsv \
+	  > $(FLOW_DIR)/tests/clock_late_macro.tsv
+	@if cmp -s $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_slow.tsv $(FLOW_DIR)/tests/clock_late_macro.tsv; then \
+	  echo "clock-report-fault: the case changed nothing"; exit 1; fi
+	@if $(CLOCK_REPORT) --out $(FLOW_DIR)/tests/clock_late_macro.txt $(FLOW_DIR)/tests/clock_late_macro.tsv \
+	  $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_fast.tsv > /dev/null; then \
+	  echo "clock-report-fault: the late pin passed"; exit 1; fi
+	@grep "^MISS" $(FLOW_DIR)/tests/clock_late_macro.txt
+	@grep -q "^MISS  slow: insertion 420.0 ps at u_tile_cache.u_bank_r7_c1.u_macro/clk over 350" \
+	  $(FLOW_DIR)/tests/clock_late_macro.txt
+	@echo "clock-report-fault: the late pin is caught"
+
+# ---------------------------------------------------------------- layout stream
+# KLayout reads the LEFs by paths relative to the DEF, so the technology file is made at run time
+# beside the DEF. The fakerams have no layout and stay empty cells.
+GDS          := $(FLOW_DIR)/$(DESIGN).gds
+KLAYOUT_TECH := $(FLOW_DIR)/klayout.lyt
+CELL_GDS     := $(foreach tag,$(LEF_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_DIR)
+
+$(GDS): $(FLOW_DIR)/$(FINAL_STAGE).odb $(KLAYOUT_TECH)
+	@echo gds
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$$(realpath $(FINAL_DEF)) \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@if grep -qi "error\|via" $(FLOW_DIR)/logs/gds.log; then grep -i "error\|via" $(FLOW_DIR)/logs/gds.log | head; exit 1; fi
+
 # ---------------------------------------------------------------- reports and picture
 PICTURE_PNG := $(FLOW_DIR)/reports/7_place.png
 
@@ -90,12 +170,21 @@ $(PICTURE_PNG): $(FLOW_DIR)/7_place.odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/7_place.def PICTURE_PNG=$@ PICTURE_WIDTH=700 \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
+ROUTED_PNG := $(FLOW_DIR)/reports/$(FINAL_STAGE).png
+
+$(ROUTED_PNG): $(FLOW_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=700 \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
+
 # ---------------------------------------------------------------- targets
-.PHONY: synth floorplan place flow-checks flow-ci
+.PHONY: synth floorplan place cts route gds flow-checks flow-ci
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/reports/7_place_summary.txt $(PICTURE_PNG)
 	@cat $(FLOW_DIR)/reports/7_place_summary.txt
+cts: $(FLOW_DIR)/8_cts.odb $(FLOW_DIR)/reports/8_cts_summary.txt
+route: $(foreach stage,$(TREE_STAGES),$(FLOW_DIR)/reports/$(stage)_summary.txt) $(ROUTED_PNG)
+gds: $(GDS)
 
 flow-checks: $(FLOW_DIR)/7_place.odb
 	$(call run,checks_func,flow/checks.tcl)

@@ -7,8 +7,19 @@ set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 
 # ---------------------------------------------------------------- kit and design
-foreach library [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
-  read_liberty $library
+# Stages behind the clock tree time the slow and the fast corner together, and the clock report
+# one at a time. The fakeram views exist only at the typical corner, so every corner takes them.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_SLOW_LIBS)] {
+      read_liberty -corner $corner $library
+    }
+  }
+} else {
+  foreach library [concat $::env(SLOW_LIBS) $::env(MACRO_SLOW_LIBS)] {
+    read_liberty $library
+  }
 }
 
 if {$stage_input eq "netlist"} {
@@ -39,4 +50,12 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 proc save_stage {name} {
   write_db  $::flow_dir/$name.odb
   write_def $::flow_dir/$name.def
+}
+
+# ---------------------------------------------------------------- tool hooks
+# A layout tool may add commands of its own at named points of a stage, from FLOW_HOOKS/NAME.tcl.
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
 }

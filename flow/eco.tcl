@@ -1,0 +1,51 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : repair of the routed design on extracted wires
+# ---------------------------------------------------------------------------
+
+set stage_input 10_route
+set corners {slow fast}
+source flow/setup.tcl
+source flow/modes.tcl
+
+set scenes {slow fast shift_slow shift_fast}
+proc worst_slacks {} {
+  global scenes
+  set setup [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack -max -scene $scene }]]
+  set hold  [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack -min -scene $scene }]]
+  list $setup $hold
+}
+
+# The route stage's extraction is read, since an extraction here would drop the router's patches.
+read_spef $flow_dir/10_route.spef
+lassign [worst_slacks] setup hold
+puts [format "eco: routed design at setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# ---------------------------------------------------------------- round
+# Only a design that misses setup or hold on extracted wires is changed. Fill goes first, new and
+# moved cells are placed, the touched nets are routed again and the rows are filled anew. The
+# extracted wires are read again after the incremental route starts, which would else put estimates
+# in their place.
+if {$setup < 0 || $hold < 0} {
+  remove_fillers
+  global_route -start_incremental
+  read_spef $flow_dir/10_route.spef
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/reports/11_eco_drc.rpt -top_routing_layer $top_routing_layer \
+    -droute_end_iter $route_iterations
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+}
+
+save_stage 11_eco
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $flow_dir/11_eco.spef
+read_spef $flow_dir/11_eco.spef
+lassign [worst_slacks] setup hold
+puts [format "eco: final design at setup %.1f ps, hold %.1f ps" $setup $hold]

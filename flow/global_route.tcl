@@ -1,0 +1,31 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl : global routes, congestion and repair on their wires
+# ---------------------------------------------------------------------------
+
+set stage_input 8_cts
+set corners {slow fast}
+source flow/setup.tcl
+source flow/modes.tcl
+
+# ---------------------------------------------------------------- routes
+# The route stops here on any overflow, after writing the congestion map.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $flow_dir/reports/9_congestion.rpt -verbose
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -global_routing
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Repair and legalization moved cells, so their nets are routed again.
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage 9_global_route

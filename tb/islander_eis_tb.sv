@@ -685,7 +685,7 @@ module islander_eis_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // stress: back-pressure on every port, error responses, DR-2
+  // stress: back-pressure on every port, error responses, DR-2, reads ahead of held writes
   // -------------------------------------------------------------------------
 
   task automatic run_stress();
@@ -729,6 +729,10 @@ module islander_eis_tb;
     u_memory.w_stall = 75;
     u_memory.read_latency = 16;
     run_pass("lock090");
+
+    // slower writes still, so that the prefetch keeps its full window ahead
+    u_memory.w_stall = 90;
+    run_pass("lock_slot37");
     u_memory.aw_stall = 40;
     u_memory.w_stall = 40;
     u_memory.b_stall = 40;
@@ -764,6 +768,31 @@ module islander_eis_tb;
     u_memory.read_limit = 16;
     run_pass("dr2_45");
     run_pass("dr2_000");
+
+    // With every write held, the lanes stop at the first group of the third
+    // tile for want of a buffer. The prefetcher must still look up 1,024 groups
+    // past them, as no slot of those groups is locked, and read their tiles.
+    u_memory.read_limit = 64;
+    u_memory.read_latency = 64;
+    u_memory.hold_w = 1'b1;
+    load_case("held_writes");
+    program_case();
+    start_pass();
+    begin
+      int seen = -1;
+      int waited = 0;
+      while (u_read_checker.reads != seen && waited < 40000) begin
+        seen = u_read_checker.reads;
+        clocks(2000);
+        waited += 2000;
+      end
+    end
+    if (u_read_checker.reads != int'(case_info[5]))
+      fail($sformatf("held_writes: %0d read beats while writes are held, %0d expected",
+                     u_read_checker.reads, case_info[5]));
+    u_memory.hold_w = 1'b0;
+    wait_idle(status);
+    check_pass(status);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1233,6 +1262,7 @@ module islander_eis_tb;
     run_pass("hist_before");
     run_pass("hist_after");
     run_pass("hist_chroma180");
+    run_pass("hist_rate");
   endtask
 
   // -------------------------------------------------------------------------
@@ -1270,9 +1300,10 @@ module islander_eis_tb;
       "workload":       return 60.0e3;
       "angles":         return 120.0e3;
       "shutter":        return 160.0e3;
-      "stress":         return 200.0e3;
+      "stress":         return 350.0e3;
       "ring_handshake": return 250.0e3;
       "registers":      return 220.0e3;
+      "history":        return 200.0e3;
       "warm":           return 40.0e3;
       default:          return 100.0e3;
     endcase

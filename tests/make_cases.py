@@ -32,6 +32,7 @@ DESCRIPTIONS = {
 # ---------------------------------------------------------------------------
 
 LANES = 3                    # the top level's default, as the bench assumes
+OUTPUT_TILE_GROUPS = model.OUTPUT_TILE * -(-model.OUTPUT_TILE // LANES)
 MEMORY_BYTES = 1 << 20       # memory model window
 PAGE = 4096
 DEGREE = model.TURN / 360.0
@@ -217,7 +218,30 @@ def expected_words(writes):
     return sorted(words.items())
 
 
-def emit(case, require_single_fetch=False):
+def held_write_beats(regs, table):
+    """Read beats issued before a held write channel stops the prefetcher.
+
+    With no buffer released, the lanes stop at the first group of the third
+    output tile, and the prefetcher looks up 1024 groups past it. A slot met
+    again within those groups could be locked and stop it earlier.
+    """
+    limit = 2 * OUTPUT_TILE_GROUPS + 1024
+    tags = {}
+    beats = 0
+    for group in model.pass_groups(regs, table, LANES):
+        if group.sequence == limit:
+            break
+        for tile in model.group_tiles(regs, group.positions):
+            slot = model.tile_slot(tile)
+            if slot in tags and tags[slot] != tile:
+                raise ValueError("a slot is met again before the prefetcher stops")
+            if slot not in tags:
+                tags[slot] = tile
+                beats += len(model.tile_rows(regs, tile))
+    return beats
+
+
+def emit(case, require_single_fetch=False, held_writes=False):
     regs = case.regs
     regs.check()
     if regs.dst_base % 128 or regs.dst_pitch % 128 or crosses_page(regs):
@@ -286,6 +310,8 @@ def emit(case, require_single_fetch=False):
     # samples of the output plane, distinct tiles, final roll
     info = [regs.dst_width * regs.dst_height, len(set(fetches)),
             rolls[-1] if rolls else 0, len(fetches)]
+    if held_writes:
+        info.append(held_write_beats(regs, table))
     write_hex(folder / "info.hex", title, info, 8)
 
     print(f"{case.name:14s} {regs.dst_width:4d}x{regs.dst_height:<3d} "
@@ -457,6 +483,18 @@ def stress_cases():
     emit(manual_case("dr2_000", "DR-2, 0 degrees across 20 tiles at 16 reads outstanding",
                      54, (240, 24), (224, 16), 0, center=(118.37, 8.61)))
 
+    # Tiles (10, 8 + 16k) share slot 37 of quadrant 0. Each is first needed 932
+    # groups after the last group that reads the one before it, so a prefetch
+    # that runs ahead of slow writes meets that slot locked.
+    emit(manual_case("lock_slot37", "90 degrees, slot 37 of quadrant 0 met locked", 55,
+                     (144, 816), (768, 32), angle(90), center=(116.37, 420.61)))
+
+    # A 0 degree strip whose first tile in slot 1 of quadrant 0, (18, 0), is
+    # needed by the fourth output tile, past the point where the lanes stop
+    # while the write channel is held.
+    emit(manual_case("held_writes", "0 degree strip read ahead while writes are held", 56,
+                     (400, 40), (512, 32), 0, center=(366.37, 16.61)), held_writes=True)
+
 
 def abort_cases():
     ALLOCATOR.restart()
@@ -539,6 +577,16 @@ def history_cases():
                                decimation=3)
     emit(Case("hist_chroma180", "chroma at 180 degrees across the whole history", regs,
               textured_plane(64, 64, rng), rng, estimator=estimator))
+
+    # A rate of exactly 2^28 leaves no fraction in the backward products, so a
+    # wrong low bit of the rate moves roll_at on every row. Rows fall 10 ms to
+    # 22 ms before the oldest entry, short of the 2^20 clamp.
+    regs = estimated_registers((96, 288), (64, 256), (48.37, 144.61), 0, 40 * 256)
+    regs.rate_k = 1 << 15
+    beats = imu_stream(8, 500000, 1000, 20.0, (1 << 13) * GYRO_LSB_DPS, rng, noise=False)
+    regs.frame_t0 = 500000 - 22000
+    emit(Case("hist_rate", "rate of 2^28 per tick, rows before the oldest entry", regs,
+              textured_plane(96, 288, rng), rng, beats))
 
 
 def warm_cases():

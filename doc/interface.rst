@@ -222,8 +222,8 @@ out of reset.
 Each read is one beat of 16 bytes (``arlen`` 0, ``arsize`` 4), with ``arid``
 0, so the interconnect returns the beats in order. At most 64 reads are
 outstanding. Reads are issued tile by tile, tile rows in order, along the
-path of the output groups. ``rd_axi_rready`` is low during reset and while the
-fill path is full. A read beat with a response other than OKAY is written to
+path of the output groups. ``rd_axi_rready`` is low during reset, while no read is
+outstanding, and while the fill path is full. A read beat with a response other than OKAY is written to
 the cache like any other and sets ``STATUS.RD_ERROR``.
 
 5.2 Writes

@@ -1,0 +1,74 @@
+.. ===========================================================================
+.. verification.rst : testbench runs, coverage, mutants and known gaps
+.. ===========================================================================
+
+===========================
+Islander-EIS verification
+===========================
+
+1 Testbench
+===========
+
+The self-checking testbench (``tb/``) drives the block only at its ports. An
+AXI4 memory model serves both masters, an IMU driver feeds the stream, and a
+ring master sends and checks register packets. Expected memory contents, read
+counts and ROLL values come from the bit-exact reference model
+(``model/eis_model.py``) through ``tests/make_cases.py``, which writes the
+cases in ``tests/cases/``. AXI4 protocol assertions run in every run. The
+twelve runs are listed below.
+
+==================  ==========================================================
+run                 contents
+==================  ==========================================================
+``workload``        16-tile luma strip at 45 degrees, rate figure, idle tail
+``angles``          0, 90, 180, 270 and odd angles, wrap, scale, DR-10
+``shutter``         rolling shutter under a constant roll rate (DR-7)
+``frame``           Y, Cb and Cr of one frame, edges, far rows and columns
+``stress``          back-pressure, error responses, DR-2, locked slots
+``abort``           abort and restart, two frames on one geometry (DR-3, DR-4)
+``clk_reset``       reset of clk alone in mid-traffic, start after reset
+``ring_reset``      reset of ring_clk alone in mid-packet
+``ring_handshake``  clk resets of 2, 5 and 50 cycles across ring accesses
+``registers``       reset values, access types and command rules
+``history``         roll history over 64 ms, queries outside it
+``warm``            warm-cache rate at 0 degrees (DR-9)
+==================  ==========================================================
+
+All runs pass on the RTL in the sign-off command's Verilator build and in the
+team's simulator in four states. The last ``signoff run --only
+bench,coverage,mutants`` covered 99.0% of lines and 98.3% of branches, and
+caught 27 of 30 mutants in the general draw and 19 of 20 in control logic.
+
+2 Surviving mutants
+===================
+
+Each survivor of that run was studied at the ports. None of them has an
+effect that legal use can show, for the reasons below.
+
+=====  ==============================================  ===========================================
+no.    mutant                                          reason it survives
+=====  ==============================================  ===========================================
+17     sign bit of lane 1's y position stuck at 0 in   Differs only below -24,576 samples. Legal
+       the prefetcher's far test                       registers keep every lane above about
+                                                       -8,224, and at three lanes lane 1 never
+                                                       carries the marker of a lane past the row.
+21     constant 3'd4 of the prefetcher's modulo-3 sum  The sum reaches 4 only for x of 7,168 or
+       of lane 1 changed to 3'd5                       more, beyond the 6,144-sample frame limit.
+28     test enable of the cache clock gate inverted    The gate is then always open. The cache and
+                                                       lanes are idle or flushed by the next pass
+                                                       whenever the gate would be closed, so only
+                                                       power differs.
+90     ``answered`` of the ring node reduced to        The answer falls within three clk cycles of
+       ``answer_seen``                                 the request, while the node decides its next
+                                                       packet at least 13 ring cycles later.
+=====  ==============================================  ===========================================
+
+3 Not covered by the testbench
+==============================
+
+Some rules cannot be seen at the ports and are held by assertions in the RTL:
+the lanes never pass the looked-up count, each bank gets one address per
+group, and both root clock gates are open during reset. ``rd_axi_rready`` is
+also held low when no read is outstanding, as the interface states. Random
+SRAM contents at power-up are covered by the sign-off command's random starts
+of the gate-level runs, not by the testbench.

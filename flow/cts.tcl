@@ -46,15 +46,19 @@ foreach name {cache packer} {
   lappend root_gates $inst
 }
 
-# The cache gate stands west of the centre and the packer gate east of it.
+# The cache gate stands west of the centre and the packer gate east of it. Legalization settles
+# them clear of the taps, and they stay fixed from then on.
 set width [[[lindex $root_gates 0] getMaster] getWidth]
 foreach inst $root_gates x [list [expr {$gate_x - $width}] $gate_x] {
-  $inst setOrient R0
   $inst setLocation $x $gate_y
-  $inst setPlacementStatus FIRM
-  puts [format "cts: %s at %.3f %.3f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+  $inst setPlacementStatus PLACED
 }
 detailed_placement
+foreach inst $root_gates {
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "cts: %s at %.3f %.3f um" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # ---------------------------------------------------------------- macro clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of the registers.
@@ -164,7 +168,7 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-check_placement
+check_placement -verbose -report_file_name $flow_dir/reports/8_cts_placement.txt
 
 report_clock_latency
 report_worst_slack -max

@@ -193,3 +193,20 @@ flow-checks: $(FLOW_DIR)/7_place.odb
 	@tail -1 $(FLOW_DIR)/logs/checks_shift.log
 
 flow-ci: place flow-checks check-floorplan check-floorplan-fault eqcheck early
+
+# ---------------------------------------------------------------- sign-off
+# Every result is rebuilt where its inputs changed, then the whole sign-off and the project's own
+# checks run. One whole run takes about 36 GB at ASAP7, so it runs on few cores and never beside
+# another.
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_SCRIPTS ?= clock-report clock-report-fault check-floorplan check-floorplan-fault
+
+.PHONY: signoff
+signoff: $(GDS) route
+	@status=0; \
+	 signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	 for script in $(SIGNOFF_SCRIPTS); do \
+	   echo "== $$script"; \
+	   $(MAKE) --no-print-directory $$script || { echo "$$script: fail"; status=1; }; \
+	 done; \
+	 exit $$status

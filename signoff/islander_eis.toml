@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/islander_eis.v"
-def   = "build/flow/7_place.def"
+def   = "build/flow/11_eco.def"
+gds   = "build/flow/islander_eis.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -584,3 +584,86 @@ or six lanes the tile cache must leave ``8 - ceil(32 / LANES)`` cycles without
 ``in_valid`` after the last group of each output row (one at five lanes, two at
 six), and the peak rate is then four samples a cycle. ``idle`` is high when
 no burst is open or awaiting its response.
+
+12 Floorplan and power
+======================
+
+12.1 Outline
+------------
+
+The core holds standard cells, taps and macros at the starting utilization of
+52%, and is 1.5 times as wide as it is high. The first placement of the whole
+RTL (``runs/place_1_real_rtl.rst``) sized it from its synthesized netlist with
+scan, as below.
+
+==========================  =============
+item                        um2
+==========================  =============
+standard cells              8,724
+taps                        218
+macros (18 of 16.72 x 42,   12,887
+4 of 5.51 x 11.2)
+sum                         21,829
+core at 52%                 41,980
+==========================  =============
+
+This gives a core of 250.9 by 167.4 um and, with a margin of 2.16 um, a die
+of 255.3 by 171.7 um. The outline is fixed when the RTL is frozen.
+
+12.2 Macros and regions
+-----------------------
+
+The sixteen banks stand in two rows of eight against the east edge, column
+bank 0 in the north row and column bank 1 in the south row, so a fill beat of
+row bank ``r`` lands in one column of the die. The fakeram's pins lie on its
+west edge, with read data in the lower 18 um. Banks stand in back-to-back pairs
+with a 12 um channel between pairs, so every pin edge faces a channel. The
+north row is placed R0 and MY, and the south row MX and R180, so all read-data
+pins face the select band between the rows, which is 33.4 um high. The south
+row is flush with the core edge, because rows under it would be too short for
+taps. The tag SRAMs line the north edge above the west end of the bank rows,
+next to the prefetcher, and the output buffers stand in the north-east corner
+under the write port. The channels carry partial placement keep-outs, so that
+hold repair later finds room beside the pin edges. The IMU ingress, roll
+estimator, coordinate generator and ring node sit in the west beside their
+pins.
+
+12.3 Select path budget
+-----------------------
+
+The bank read, its wire and the lane select reach the operand registers in one
+cycle. The budget at SS with 5% OCV follows.
+
+==============================================  =====
+item                                            ps
+==============================================  =====
+period                                          943
+setup uncertainty                               28
+bank clock to read data, 218 derated by 10%     240
+clock skew, bank to operand register            30
+operand register setup                          35
+select, at most eight gates                     260
+wire from the farthest bank, about 110 um       100
+margin                                          250
+==============================================  =====
+
+The lanes' select is five gates deep (an AO332 and OR gates), with 245 ps of
+slack in the lane's own synthesis at 370 ps of input delay.
+
+12.4 Pins and layers
+--------------------
+
+Both AXI4 ports are on the north edge, the read master on the west half and
+the write master on the east half. The clock, resets, IMU stream, ring and scan
+ports are on the west edge, ``clk`` at mid-height. Signals are routed on M2 to
+M7, and M1 carries the cells' own pins. M8 and M9 stay free for the SoC grid.
+
+12.5 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7
+straps at 10.8 um, which carry the block's supply pins. Every macro is reached
+by M5 straps at a 2.16 um pitch over its M4 supply pins. Vias between M6 and
+M7 use a cut pitch of 78 nm to keep the V6 spacing rule. Static IR drop must
+stay within 3% on each rail, with 3 mW for each 256x64 macro and 0.8 mW for
+each tag SRAM.

@@ -37,6 +37,11 @@ set site_pitch [expr {round($site_width * $dbu)}]
 set gate_y [expr {[$core yMin] + ($gate_y - [$core yMin]) / $row_pitch * $row_pitch}]
 set gate_x [expr {[$core xMin] + ($centre_x - [$core xMin]) / $site_pitch * $site_pitch}]
 
+# ---------------------------------------------------------------- port buffers
+# Every switching port meets a buffer of its own. Clock inputs are left to the tree, and scan_en,
+# held in both modes, keeps the root of its buffer tree from placement.
+buffer_ports
+
 set root_gates {}
 foreach name {cache packer} {
   set inst [$block findInst u_${name}_gate.u_icg]

@@ -171,10 +171,15 @@ $(PICTURE_PNG): $(FLOW_DIR)/7_place.odb flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
 ROUTED_PNG := $(FLOW_DIR)/reports/$(FINAL_STAGE).png
+CLOCK_PNG  := $(FLOW_DIR)/reports/$(FINAL_STAGE)_clock.png
 
 $(ROUTED_PNG): $(FLOW_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=700 \
 	  openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
+
+$(CLOCK_PNG): $(FLOW_DIR)/$(FINAL_STAGE).odb flow/clock_picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=500 \
+	  openroad -no_init -exit flow/clock_picture.tcl > $(FLOW_DIR)/logs/picture_clock.log 2>&1
 
 # ---------------------------------------------------------------- targets
 .PHONY: synth floorplan place cts route gds flow-checks flow-ci
@@ -183,7 +188,7 @@ floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/7_place.odb $(FLOW_DIR)/reports/7_place_summary.txt $(PICTURE_PNG)
 	@cat $(FLOW_DIR)/reports/7_place_summary.txt
 cts: $(FLOW_DIR)/8_cts.odb $(FLOW_DIR)/reports/8_cts_summary.txt
-route: $(foreach stage,$(TREE_STAGES),$(FLOW_DIR)/reports/$(stage)_summary.txt) $(ROUTED_PNG)
+route: $(foreach stage,$(TREE_STAGES),$(FLOW_DIR)/reports/$(stage)_summary.txt) $(ROUTED_PNG) $(CLOCK_PNG)
 gds: $(GDS)
 
 flow-checks: $(FLOW_DIR)/7_place.odb

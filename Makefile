@@ -11,13 +11,14 @@ THREADS      ?= 4
 all: place
 
 help:
-	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan eqcheck early ci signoff"
+	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan eqcheck early ci signoff own-checks own-faults"
 
 -include $(wildcard tools/*.mk)
 -include flow/flow.mk
 -include $(wildcard model/*.mk)
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/own.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration

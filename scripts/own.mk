@@ -104,25 +104,29 @@ OWN_RESET_FILES = $(BENCH_CELLS) $(BENCH_RTL) tb/bench_clocks.sv tb/reset_four_s
 OWN_GATED_UNITS = tile_cache bilinear_lane output_packer
 OWN_RESET_START = +deposit $(call own_start_ones,$(OWN_GATED_UNITS))
 
-# reset_run(NAME, OPTIONS)
+# reset_run(NAME, OPTIONS): a run passes on RESET PASS with no error from the design's assertions
 define reset_run
 	$(call own_four_state,reset_four_state_tb,$(OWN_RESET_FILES),$(2)) > $(OWN_DIR)/reset/$(1).log 2>&1; \
-	  grep -E "^(ERROR|MISS)" $(OWN_DIR)/reset/$(1).log | grep -v Time: | head -20; \
+	  status=$$?; \
+	  grep -E "^(ERROR|MISS)" $(OWN_DIR)/reset/$(1).log | head -20; \
 	  last=$$(grep "^RESET " $(OWN_DIR)/reset/$(1).log | tail -1); \
-	  echo "reset-four-state $(1): $${last:-no verdict}"
+	  echo "reset-four-state $(1): $${last:-no verdict}, exit $$status"; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "RESET PASS" ]; then touch $(OWN_DIR)/reset/$(1).pass; fi
 endef
 
 reset-four-state:
 	@mkdir -p $(OWN_DIR)/reset
+	@rm -f $(OWN_DIR)/reset/*.pass
 	@$(call reset_run,unknown_start,)
 	@$(call reset_run,dr5_start,$(OWN_RESET_START))
-	@grep -qx "RESET PASS" $(OWN_DIR)/reset/unknown_start.log && grep -qx "RESET PASS" $(OWN_DIR)/reset/dr5_start.log
+	@test -f $(OWN_DIR)/reset/unknown_start.pass && test -f $(OWN_DIR)/reset/dr5_start.pass
 
 # The root gates shut during reset must leave the deposited valids high.
 reset-four-state-fault:
 	@mkdir -p $(OWN_DIR)/reset
+	@rm -f $(OWN_DIR)/reset/gates_shut.pass
 	@$(call reset_run,gates_shut,$(call own_define,RESET_GATES_SHUT) $(OWN_RESET_START))
-	@if grep -qx "RESET PASS" $(OWN_DIR)/reset/gates_shut.log; then \
+	@if test -f $(OWN_DIR)/reset/gates_shut.pass; then \
 	  echo "reset-four-state-fault: shut gates passed"; exit 1; fi
 	@grep -q "^MISS  wr_axi_awvalid level" $(OWN_DIR)/reset/gates_shut.log
 	@echo "reset-four-state-fault: shut gates are caught"

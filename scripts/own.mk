@@ -17,10 +17,10 @@ OWN_TYPICAL_LIBS := $(foreach vt,$(FLAVOURS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_
                       $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
                       $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
 
-# Cell models from Liberty; the clock gate and the lockup latch have models of their own.
+# Cell models from Liberty. The clock gate and the lockup latch have models of their own, copied
+# under the name of every drive and flavour, since repair resizes them.
 OWN_CELLS      = $(OWN_DIR)/cells.v
-OWN_GATE_FILES = $(OWN_CELLS) tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/DLLx1_ASAP7_75t_R.sv \
-                 tb/cells/fakeram_256x64.sv tb/cells/fakeram7_64x21.sv
+OWN_GATE_FILES = $(OWN_CELLS) tb/cells/fakeram_256x64.sv tb/cells/fakeram7_64x21.sv
 
 .PHONY: own-checks own-faults check-slvt check-hold-buffers idle-power reset-four-state scan-shift
 .PHONY: check-slvt-fault check-hold-buffers-fault idle-power-fault reset-four-state-fault scan-shift-fault
@@ -35,10 +35,15 @@ own-checks:
 
 own-faults: check-slvt-fault check-hold-buffers-fault idle-power-fault reset-four-state-fault scan-shift-fault
 
-$(OWN_CELLS): $(SLOW_LIBS)
+$(OWN_CELLS): $(SLOW_LIBS) tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/DLLx1_ASAP7_75t_R.sv
 	@mkdir -p $(OWN_DIR)
 	@yosys -q -p "$(foreach lib,$(SLOW_LIBS),read_liberty -ignore_miss_func $(lib);) delete DLL*; \
-	  write_verilog -noattr $@" > $(OWN_DIR)/cells.log 2>&1 || { tail -20 $(OWN_DIR)/cells.log; exit 1; }
+	  write_verilog -noattr $@.new" > $(OWN_DIR)/cells.log 2>&1 || { tail -20 $(OWN_DIR)/cells.log; exit 1; }
+	@for cell in $$(zcat -f $(SLOW_LIBS) | sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9_]*\) *).*/\1/p' | sort -u); do \
+	  sed "s/ICGx2_ASAP7_75t_SL/$$cell/" tb/cells/ICGx2_ASAP7_75t_SL.sv; done >> $@.new
+	@for cell in $$(zcat -f $(SLOW_LIBS) | sed -n 's/^ *cell *( *\(DLL[A-Za-z0-9_]*\) *).*/\1/p' | sort -u); do \
+	  sed "s/DLLx1_ASAP7_75t_R/$$cell/" tb/cells/DLLx1_ASAP7_75t_R.sv; done >> $@.new
+	@mv $@.new $@
 
 # ---------------------------------------------------------------- SLVT share
 check-slvt:

@@ -3,3 +3,7 @@ bringup_1_macro_edge,stand-in,7_place,-33.9,-279.9,n/a,n/a,n/a,8471.7,54.3,flow 
 bringup_2_chain_units,stand-in,7_place,-511.9,-4531.8,n/a,n/a,n/a,8454.8,54.3,flow checks failed: 251 scan flops off the chains and unconstrained at SI
 bringup_3_placed,stand-in,7_place,-36.7,-328.6,n/a,n/a,n/a,8453.2,54.3,flow checks pass; placed netlist equivalent to the RTL; floorplan check 94 of 94
 place_1_real_rtl,whole RTL LANES 3,7_place,-25.7,-70.9,n/a,n/a,n/a,10062.8,55.1,flow checks pass; floorplan check 94 of 94; placed netlist equivalent to the RTL; early sign-off passes
+cts_1_macro_clock,stand-in,8_cts,0.6,0.0,-22.3,n/a,n/a,8875.9,55.4,clock report pass after five misses: SRAM pins on stand-in leaves through their own buffers; 294 ps insertion and 65 ps skew at SS
+route_1_stand_in,stand-in,11_eco,1.1,0.0,-24.1,0,0,8947.8,55.5,routed clean; hold misses only at four stand-in feedthrough outputs; first reports had read no wires
+route_2_whole_rtl,whole RTL LANES 3,11_eco,24.0,0.0,6.9,0,0,10457.8,56.0,routed clean and met; sign-off slack pass; electrical fail on 33 unbuffered ports
+route_2_port_buffers,whole RTL LANES 3,11_eco,49.9,0.0,6.1,0,0,10524.4,56.2,sign-off slack and electrical pass; clock report 275 ps insertion and 56 ps skew at SS

@@ -7,3 +7,4 @@ cts_1_macro_clock,stand-in,8_cts,0.6,0.0,-22.3,n/a,n/a,8875.9,55.4,clock report 
 route_1_stand_in,stand-in,11_eco,1.1,0.0,-24.1,0,0,8947.8,55.5,routed clean; hold misses only at four stand-in feedthrough outputs; first reports had read no wires
 route_2_whole_rtl,whole RTL LANES 3,11_eco,24.0,0.0,6.9,0,0,10457.8,56.0,routed clean and met; sign-off slack pass; electrical fail on 33 unbuffered ports
 route_2_port_buffers,whole RTL LANES 3,11_eco,49.9,0.0,6.1,0,0,10524.4,56.2,sign-off slack and electrical pass; clock report 275 ps insertion and 56 ps skew at SS
+signoff_1,whole RTL LANES 3,11_eco,56.6,0.0,5.7,0,0,10524,56.2,SIGNOFF FAIL: 25 passed; structure and crossings need [[allow]] and [[crossing]] entries; record needs --record; every layout check passed

@@ -550,15 +550,26 @@ module output_packer #(
     end
   end
 
+  // The head's strobes and last flag reach the ports, so they are reset and
+  // never show an unknown value after reset.
   always_ff @(posedge clk) begin
-    if (load_head_next) begin
-      queue_data[0]   <= queue_data[1];
+    if (rst) begin
+      queue_strobe[0] <= 16'd0;
+      queue_last[0]   <= 1'b0;
+    end else if (load_head_next) begin
       queue_strobe[0] <= abort ? 16'd0 : queue_strobe[1];
       queue_last[0]   <= queue_last[1];
     end else if (load_head_new) begin
-      queue_data[0]   <= beat_data;
       queue_strobe[0] <= abort ? 16'd0 : beat_strobe;
       queue_last[0]   <= data_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_head_next) begin
+      queue_data[0]   <= queue_data[1];
+    end else if (load_head_new) begin
+      queue_data[0]   <= beat_data;
     end
 
     if (load_tail) begin

@@ -55,12 +55,13 @@ set clock_max_skew     80
 set clock_ndr_levels   root_only
 set trunk_layers       M6-M7
 set macro_stand_in     SDFHx1_ASAP7_75t_SL
+set clock_gate_dont_use {ICGx1_* ICGx*_ASAP7_75t_L ICGx*_ASAP7_75t_R}
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_stand_in_reach 4
 
 # ---------------------------------------------------------------- repair
 set setup_margin       10
-set hold_margin        10
+set hold_margin        15
 set eco_hold_margin    5
 
 # ---------------------------------------------------------------- routing

@@ -46,6 +46,11 @@ puts -nonewline $sdc_messages
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
+# Behind the tree, clock gates may be resized or swapped only among SLVT gates of ICGx2 and up.
+if {[info exists corners]} {
+  set_dont_use [get_lib_cells $clock_gate_dont_use]
+}
+
 # ---------------------------------------------------------------- stage output
 proc save_stage {name} {
   write_db  $::flow_dir/$name.odb

@@ -9,6 +9,11 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ---------------------------------------------------------------- port buffers
+# Every switching port meets a buffer of its own. Clock inputs are left to the tree, and scan_en,
+# held in both modes, keeps the root of its buffer tree from placement.
+buffer_ports
+
 # ---------------------------------------------------------------- root clock gates
 # Both root gates stand side by side at the row nearest the die centre that no macro covers. The
 # centre falls on a north bank, so they end up at the top of the select band.
@@ -37,11 +42,6 @@ set site_pitch [expr {round($site_width * $dbu)}]
 set gate_y [expr {[$core yMin] + ($gate_y - [$core yMin]) / $row_pitch * $row_pitch}]
 set gate_x [expr {[$core xMin] + ($centre_x - [$core xMin]) / $site_pitch * $site_pitch}]
 
-# ---------------------------------------------------------------- port buffers
-# Every switching port meets a buffer of its own. Clock inputs are left to the tree, and scan_en,
-# held in both modes, keeps the root of its buffer tree from placement.
-buffer_ports
-
 set root_gates {}
 foreach name {cache packer} {
   set inst [$block findInst u_${name}_gate.u_icg]
@@ -68,8 +68,7 @@ foreach inst $root_gates {
 # ---------------------------------------------------------------- macro clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of the registers.
 # Each SRAM clock pin therefore leaves its net while the tree is built, and a scan flop stands in
-# for it at the pin, so that the tree balances that place as one of its registers. Afterwards the
-# pin takes the stand-in's leaf net and the stand-in goes.
+# for it beside the pin, so that the tree reaches that place as it reaches its registers.
 set stand_in_master [[ord::get_db] findMaster $macro_stand_in]
 set macro_clocks {}
 foreach inst [$block getInsts] {

@@ -43,7 +43,18 @@ if {$setup < 0 || $hold < 0} {
   check_placement
 }
 
+# ---------------------------------------------------------------- outputs
+# The netlist leaves out taps and fill, which have no function.
 save_stage 11_eco
+set physical_cells [list $tap_cell]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isFiller]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $flow_dir/11_eco.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $flow_dir/11_eco.spef
 read_spef $flow_dir/11_eco.spef

@@ -203,8 +203,10 @@ flow-ci: place flow-checks check-floorplan check-floorplan-fault eqcheck early
 # Every result is rebuilt where its inputs changed, then the whole sign-off and the project's own
 # checks run. One whole run takes about 36 GB at ASAP7, so it runs on few cores and never beside
 # another.
+# The project's own checks read the routed design, its netlist and its extracted wires.
 SIGNOFF_JOBS    ?= 4
-SIGNOFF_SCRIPTS ?= clock-report clock-report-fault check-floorplan check-floorplan-fault
+SIGNOFF_SCRIPTS ?= clock-report clock-report-fault check-floorplan check-floorplan-fault own-checks own-faults
+SIGNOFF_LAYOUT  := OWN_DEF=$(FINAL_DEF) OWN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v OWN_SPEF=$(FLOW_DIR)/$(FINAL_STAGE).spef
 
 .PHONY: signoff
 signoff: $(GDS) route
@@ -212,6 +214,6 @@ signoff: $(GDS) route
 	 signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
 	 for script in $(SIGNOFF_SCRIPTS); do \
 	   echo "== $$script"; \
-	   $(MAKE) --no-print-directory $$script || { echo "$$script: fail"; status=1; }; \
+	   $(MAKE) --no-print-directory $$script $(SIGNOFF_LAYOUT) || { echo "$$script: fail"; status=1; }; \
 	 done; \
 	 exit $$status

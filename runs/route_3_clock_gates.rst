@@ -69,7 +69,30 @@ is clocked 35 ps before its launch register (``reports/11_eco_paths.txt``):
 The latest sink is now the tag SRAM q3 at 280.5 ps, and skew stays 16 ps inside
 the 80 ps budget. The routed clock tree is drawn in ``route_clock_tree.png``.
 
-3. Not checked
+3. Own checks
+-------------
+
+The project's own checks ran on this routed DEF, its netlist (``11_eco.v``)
+and its extracted wires (``11_eco.spef``), as ``make signoff`` now passes
+them. The SLVT share (9.8%), the hold buffers (3.44% of cell area), both
+four-state reset runs and the scan shift through all eight chains passed.
+Idle standard-cell power failed at 32.2% of full load against 15%. The clock
+network draws most of it, and the registers of the ungated root the rest:
+
+=============  ==========  ==========
+Group (mW)     Load        Idle
+=============  ==========  ==========
+Sequential     6.57        2.26
+Combinational  5.91        0.48
+Clock          5.91        3.18
+Total cells    18.39       5.92
+=============  ==========  ==========
+
+The whole clock network of the tree and the gates draws less than the 3.2 mW
+that idle power would have to lose, so the miss cannot be closed in the tree
+alone.
+
+4. Not checked
 --------------
 
 The new layout went through sign-off's slack, electrical and clocks checks

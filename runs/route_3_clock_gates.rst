@@ -88,9 +88,9 @@ Clock          5.91        3.18
 Total cells    18.39       5.92
 =============  ==========  ==========
 
-The whole clock network of the tree and the gates draws less than the 3.2 mW
-that idle power would have to lose, so the miss cannot be closed in the tree
-alone.
+The limit allows 2.76 mW at idle. Even a clock network that drew nothing at
+idle would leave 2.74 mW, so the miss cannot be closed in the tree alone, and
+needs the ungated units' registers gated while no frame is in flight.
 
 4. Not checked
 --------------

@@ -9,3 +9,4 @@ route_2_whole_rtl,whole RTL LANES 3,11_eco,24.0,0.0,6.9,0,0,10457.8,56.0,routed 
 route_2_port_buffers,whole RTL LANES 3,11_eco,49.9,0.0,6.1,0,0,10524.4,56.2,sign-off slack and electrical pass; clock report 275 ps insertion and 56 ps skew at SS
 signoff_1,whole RTL LANES 3,11_eco,56.6,0.0,5.7,0,0,10524,56.2,SIGNOFF FAIL: 25 passed; structure and crossings need [[allow]] and [[crossing]] entries; record needs --record; every layout check passed
 route_3_clock_gates,whole RTL LANES 3,11_eco,22.6,0.0,8.2,0,0,10526.1,56.2,clock gates held to SLVT ICGx2 and up; hold repaired to 15 ps; sign-off slack electrical and clocks pass at 28.4 and 8.0 ps
+signoff_2,whole RTL LANES 3,11_eco,28.0,0.0,6.8,0,0,10499,56.1,SIGNOFF FAIL only on record (pending row left after --record wrote the figures); every other check passed

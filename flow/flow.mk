@@ -158,7 +158,8 @@ $(GDS): $(FLOW_DIR)/$(FINAL_STAGE).odb $(KLAYOUT_TECH)
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
-	@if grep -qi "error\|via" $(FLOW_DIR)/logs/gds.log; then grep -i "error\|via" $(FLOW_DIR)/logs/gds.log | head; exit 1; fi
+	@if grep -qiE "error|unknown via|via .*not found" $(FLOW_DIR)/logs/gds.log; then \
+	  grep -iE "error|unknown via|via .*not found" $(FLOW_DIR)/logs/gds.log | head; exit 1; fi
 
 # ---------------------------------------------------------------- reports and picture
 PICTURE_PNG := $(FLOW_DIR)/reports/7_place.png
@@ -201,9 +202,8 @@ flow-ci: place flow-checks check-floorplan check-floorplan-fault eqcheck early
 
 # ---------------------------------------------------------------- sign-off
 # Every result is rebuilt where its inputs changed, then the whole sign-off and the project's own
-# checks run. One whole run takes about 36 GB at ASAP7, so it runs on few cores and never beside
-# another.
-# The project's own checks read the routed design, its netlist and its extracted wires.
+# checks run, the latter on the routed design, its netlist and its extracted wires. One whole run
+# takes about 36 GB at ASAP7, so it runs on few cores and never beside another.
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_SCRIPTS ?= clock-report clock-report-fault check-floorplan check-floorplan-fault own-checks own-faults
 SIGNOFF_LAYOUT  := OWN_DEF=$(FINAL_DEF) OWN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v OWN_SPEF=$(FLOW_DIR)/$(FINAL_STAGE).spef

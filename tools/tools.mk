@@ -25,8 +25,8 @@ $(SYNTH_DIR)/$(DESIGN).v: $(BUILD)/flow/synth.sha256
 # in the RTL, are left out of both sides. Two clocks need control_rule off.
 EQUIV_DIR := $(BUILD)/flow/equiv
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/flow/7_place_equiv.v
+.PHONY: equivalence
+equivalence: $(BUILD)/flow/7_place_equiv.v
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/inputs
 	@$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS) $(MACRO_SLOW_LIBS),--lib $(lib)) \

@@ -198,7 +198,7 @@ flow-checks: $(FLOW_DIR)/7_place.odb
 	$(call run,checks_shift,flow/checks.tcl,MODE_SDC=$(SHIFT_SDC))
 	@tail -1 $(FLOW_DIR)/logs/checks_shift.log
 
-flow-ci: place flow-checks check-floorplan check-floorplan-fault eqcheck early
+flow-ci: place flow-checks check-floorplan check-floorplan-fault equivalence early
 
 # ---------------------------------------------------------------- sign-off
 # Every result is rebuilt where its inputs changed, then the whole sign-off and the project's own

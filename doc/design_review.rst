@@ -12,8 +12,12 @@ Islander-EIS design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show with a failing case. A second review of the
-plan followed with four further cases (R2-1 to R2-4). No requirement was
-eased. Each finding below gives its failing case, its severity, the fix now in
+plan followed with four further cases (R2-1 to R2-4). The third review
+(R3-1 to R3-11) covered the change of the clock plan that put the prefetcher
+and coordinate generator behind a front root gate, made because the routed
+block's idle standard-cell power was 32.8% of full load against 15%. Two
+reviewers took it, each with the requirements, the specification, the
+interface and the proposed change. No requirement was eased. Each finding below gives its failing case, its severity, the fix now in
 the specification or the reason for none, and the bench run, model or layout
 run that covers it. Run names are the testbench's plusargs.
 
@@ -149,3 +153,97 @@ The findings and their cover are listed below.
        between packets. After reset the node waits for valid low
        (interface 3.2, 6.2).
      - ``test=ring_reset`` with data bytes equal to a command.
+   * - R3-1
+     - START from idle. If ``sweep_start`` were high one cycle before BUSY and
+       SWEEP, the front gate would still be shut in that cycle, the
+       prefetcher would miss the pulse, and SWEEP would never fall.
+     - serious
+     - None needed in the RTL, since ``sweep_start``, ``start_accept``, BUSY
+       and SWEEP are registers set on one edge. The specification now says so
+       (11.1), and an assertion holds all three gates open with
+       ``sweep_start``.
+     - Every bench run starts its passes from idle. Assertion
+       ``gates_open_for_sweep``.
+   * - R3-2
+     - A query is answered after an abort has completed. If
+       ``roll_query_open`` fell in the answer cycle, the edge that takes
+       the answer would be shut out, and the next pass would wait for it
+       forever.
+     - moderate
+     - ``roll_query_open`` comes from the coordinate generator's request and
+       pending flops, which the edge that takes the answer clears
+       (specification 8, 11.1).
+     - ``test=abort`` cases aborted during the table fill. Assertion
+       ``answer_through_front_gate``.
+   * - R3-3
+     - A query flag without reset powers up at 1, holds the front gate open
+       when idle and makes the first pass wait for an answer that never
+       comes.
+     - moderate
+     - Both flags behind ``roll_query_open`` are cleared by reset
+       (specification 11.1).
+     - Four-state reset run checks the three root gate enables at 0 for 100
+       cycles after the post-reset sweep. ``test=clk_reset`` with a query
+       outstanding.
+   * - R3-4
+     - The four-state fault case (root gates without their reset term) cannot
+       fail if SWEEP is high during reset.
+     - moderate
+     - None needed. SWEEP rises only after reset, and STATUS reads 0x02 during
+       the post-reset sweep, so the interface's reset value of 0x42 was wrong
+       and is now 0x02 (interface 2).
+     - ``make reset-four-state-fault`` is seen to fail on the deposited AXI
+       valids.
+   * - R3-5
+     - START, then ABORT during the sweep. A ``pass_start`` after the aborted
+       sweep would start the gated units with BUSY clear and freeze them.
+     - moderate
+     - ``pass_start`` is raised only while BUSY is set and ABORTING is clear,
+       and SWEEP falls with ``sweep_done`` (specification 11.1).
+     - ``test=abort`` case aborted five cycles after START. Assertion
+       ``gates_open_for_pass``.
+   * - R3-6
+     - A pass with ``OW`` or ``OH`` zero produces no groups and would never
+       end, holding every gate open.
+     - moderate
+     - The packer ends such a pass with DONE (specification 4).
+     - ``test=frame`` empty-plane case.
+   * - R3-7
+     - STATUS is given as 0x42 after reset, with IDLE and SWEEP both set,
+       against the rule that IDLE is set only when BUSY, SWEEP and ABORTING
+       are clear.
+     - minor
+     - Reset value corrected to 0x02 (interface 2).
+     - ``test=registers`` reads STATUS during and after the post-reset sweep.
+   * - R3-8
+     - ABORT during a strip's table fill with the prefetcher and packer idle.
+       The abort completes at once, and the coordinate generator could freeze
+       part-way through a row and resume it during the next sweep.
+     - minor
+     - ABORTING is high for at least one edge of the front clock, and it
+       clears the coordinate generator's fill sequencer, table and steppers
+       (specification 11.1).
+     - ``test=abort`` cases aborted at several points of the first table
+       fill, each followed at once by a new START, bit-exact.
+   * - R3-9
+     - Recoding the registers to load only on reset or a write would stop the
+       STATUS bits and RESTART from following their events.
+     - minor
+     - Not applicable. The registers were not recoded. The ring request fields
+       are copied into clk flops first, so the write enables no longer lie on
+       the crossing's max-delay path and synthesis gates them. STATUS keeps its
+       own logic.
+     - ``test=registers`` and ``test=ring_handshake``.
+   * - R3-10
+     - The die centre lies over a bank, so the root gates cannot sit exactly
+       there.
+     - minor
+     - The clock tree script places the three gates on the nearest row clear
+       of every macro and its halo, and reports their locations.
+     - Clock report after the tree and after routing.
+   * - R3-11
+     - The ring node runs on ring_clk, so only the clk side of its crossing is
+       on the ungated root.
+     - minor
+     - Wording corrected (specification 8).
+     - None needed.

@@ -83,7 +83,7 @@ index  name              type  reset       fields
 =====  ================  ====  ==========  ===================================================
 0      ID                RO    0x45495301  block identity and version
 1      CONTROL           WO    0           bit 0 START, bit 1 ABORT (write 1 to act)
-2      STATUS            RO,   0x42        bit 0 BUSY, bit 1 SWEEP, bit 2 ABORTING, bit 3 DONE,
+2      STATUS            RO,   0x02        bit 0 BUSY, bit 1 SWEEP, bit 2 ABORTING, bit 3 DONE,
                          W1C               bit 4 RD_ERROR, bit 5 WR_ERROR, bit 6 IDLE,
                                            bit 7 ABORTED
 3      SRC_BASE          RW    0           byte address; bits 3:0 read as zero
@@ -117,7 +117,7 @@ OKAY. These four sticky bits clear when 1 is written to them, and all four
 clear when START is accepted. An event that sets a sticky bit wins over a
 clearing write or START in the same cycle, and error responses taken during an
 abort also set RD_ERROR and WR_ERROR. ``IDLE`` is 1 when none of BUSY, SWEEP
-and ABORTING is set. STATUS reads 0x42 during the sweep that follows a reset and
+and ABORTING is set. STATUS reads 0x02 during the sweep that follows a reset and
 0x40 after it.
 
 The pass registers (3 to 15, 20 and 21) are shadowed. The filter registers

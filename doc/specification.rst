@@ -250,7 +250,8 @@ only after both steppers have delivered the last group of the previous strip.
 A strip therefore starts with a bubble of 1,150 to 1,700 cycles with estimated
 roll, where the query and the 17-cycle CORDIC of each row dominate, and of about
 384 cycles with manual roll. A pass with ``OW`` or ``OH`` zero produces no
-groups.
+groups or AXI transfers, and the packer ends it with DONE a few cycles after
+``pass_start``.
 
 Two position steppers walk the same sequence of groups over the table. The
 prefetch stepper runs ahead and feeds the tile prefetcher. The lane stepper
@@ -391,14 +392,26 @@ bits that belong to no written sample are zero.
 ====================
 
 ``clk`` enters at mid-height on the west edge. One root buffer drives to the
-centre of the die, where two root clock gates sit. The cache gate stops the
-banks, tag SRAMs, bank control and lanes. The packer gate stops the packer and
-its buffers. Both are open while a pass or an abort is in flight, during the
+centre of the die, where three root clock gates sit. The front gate stops the
+prefetcher and the coordinate generator. The cache gate stops the banks, tag
+SRAMs, bank control and lanes. The packer gate stops the packer and its
+buffers. All three are open while a pass or an abort is in flight, during the
 sweep, and during reset, so that every gated flop sees the synchronous reset.
-The prefetcher, coordinate generator, roll estimator, IMU ingress and registers
-hang on the ungated root. Synthesis adds fine clock gates under every branch.
-Every clock gate is the kit's ICG behind a wrapper, with its test enable tied to
-``scan_en``.
+The front gate also stays open while the coordinate generator has a roll query
+requested or awaited, because the answer of a query that was accepted before
+an abort can come after the abort has completed. The roll estimator, IMU
+ingress, the clk side of the ring crossing, the registers and the pass
+controller hang on the ungated root,
+since the roll filter follows the IMU between passes. Synthesis adds fine clock
+gates under every branch. Every clock gate is the kit's ICG behind a wrapper,
+with its test enable tied to ``scan_en``.
+
+The units behind a closed gate keep their state. The sweep at the start of
+every pass clears the prefetcher's tags, locks, bypass entries, fill state and
+group counts, and ``pass_start`` and ABORTING clear the coordinate generator's
+pass state, so no state from an earlier pass is used. The front gate was added
+because the first routed block, with the prefetcher and coordinate generator on
+the ungated root, drew 32.8% of its full-load standard-cell power when idle.
 
 The budgets are an insertion delay of at most 350 ps from the ``clk`` pin to
 every flop and SRAM clock pin at SS, and a skew of at most 80 ps with the macro
@@ -478,12 +491,18 @@ rules that both sides of each interface keep are given below.
 ``sweep_start`` for one cycle. The prefetcher then sweeps for 64 cycles and
 raises ``sweep_done`` for one cycle. An accepted START gives ``start_accept``
 (the registers take their shadow copies) and ``sweep_start`` in the same cycle.
-``pass_start`` follows ``sweep_done`` by one cycle, and every unit clears its
+SWEEP falls with ``sweep_done``. ``pass_start`` follows ``sweep_done`` by one
+cycle, only while BUSY is set and ABORTING is clear, and every unit clears its
 pass counters on it. ``pass_done`` from the packer ends the pass. While
 ABORTING is set the units stop issuing work. The abort completes in the first
 cycle in which ``prefetch_idle`` and ``packer_idle`` are both high. The root
 clock gates are enabled while the clk domain is in reset, and while BUSY, SWEEP
-or ABORTING is set.
+or ABORTING is set. BUSY, SWEEP, ``start_accept`` and ``sweep_start`` are
+registers that rise on the same clock edge, so the gates are open in the cycle
+in which the prefetcher samples ``sweep_start``. The front gate's enable also
+takes ``roll_query_open`` from the coordinate generator, which is high while a
+query is requested or awaited and is cleared by reset. ABORTING is high for at
+least one edge of the gated clocks, so every gated unit sees the abort.
 
 11.2 Roll estimator ports
 -------------------------

@@ -107,9 +107,37 @@ module config_registers (
   logic status_wr_error;
   logic status_aborted;
 
+  // -------------------------------------------------------------------------
+  // Request copy
+  // -------------------------------------------------------------------------
+
+  // The ring node holds the request fields in its ring_clk flops. They are copied into clk flops
+  // before use, because a register enable that reads them lies on the crossing's max-delay path,
+  // and synthesis gives such an enable no clock gate.
+  logic        request;
+  logic        request_write;
+  logic [4:0]  request_index;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= 1'b0;
+    end else begin
+      request <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      request_write <= req_write;
+      request_index <= req_index;
+      request_wdata <= req_wdata;
+    end
+  end
+
   logic write;
 
-  assign write = req_valid & req_write;
+  assign write = request & request_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,32 +163,32 @@ module config_registers (
       frame_t0        <= '0;
       row_time        <= '0;
     end else if (write) begin
-      case (req_index)
-        INDEX_SRC_BASE:        src_base        <= req_wdata[31:4];
-        INDEX_SRC_PITCH:       src_pitch       <= req_wdata[31:4];
+      case (request_index)
+        INDEX_SRC_BASE:        src_base        <= request_wdata[31:4];
+        INDEX_SRC_PITCH:       src_pitch       <= request_wdata[31:4];
         INDEX_SRC_SIZE: begin
-          src_width  <= req_wdata[12:0];
-          src_height <= req_wdata[28:16];
+          src_width  <= request_wdata[12:0];
+          src_height <= request_wdata[28:16];
         end
-        INDEX_DST_BASE:        dst_base        <= req_wdata[31:4];
-        INDEX_DST_PITCH:       dst_pitch       <= req_wdata[31:4];
+        INDEX_DST_BASE:        dst_base        <= request_wdata[31:4];
+        INDEX_DST_PITCH:       dst_pitch       <= request_wdata[31:4];
         INDEX_DST_SIZE: begin
-          dst_width  <= req_wdata[12:0];
-          dst_height <= req_wdata[28:16];
+          dst_width  <= request_wdata[12:0];
+          dst_height <= request_wdata[28:16];
         end
-        INDEX_PLANE:           plane           <= req_wdata[1:0];
-        INDEX_SCALE:           scale           <= req_wdata[16:0];
-        INDEX_CENTER_X:        center_x        <= req_wdata;
-        INDEX_CENTER_Y:        center_y        <= req_wdata;
-        INDEX_ROLL_CTRL:       roll_manual_en  <= req_wdata[0];
-        INDEX_ROLL_MANUAL:     roll_manual     <= req_wdata[19:0];
-        INDEX_ROLL_OFFSET:     roll_offset     <= req_wdata[19:0];
-        INDEX_ALPHA:           alpha           <= req_wdata[15:0];
-        INDEX_GYRO_K:          gyro_k          <= req_wdata[15:0];
-        INDEX_RATE_K:          rate_k          <= req_wdata[15:0];
-        INDEX_HIST_DECIMATION: hist_decimation <= req_wdata[3:0];
-        INDEX_FRAME_T0:        frame_t0        <= req_wdata;
-        INDEX_ROW_TIME:        row_time        <= req_wdata[23:0];
+        INDEX_PLANE:           plane           <= request_wdata[1:0];
+        INDEX_SCALE:           scale           <= request_wdata[16:0];
+        INDEX_CENTER_X:        center_x        <= request_wdata;
+        INDEX_CENTER_Y:        center_y        <= request_wdata;
+        INDEX_ROLL_CTRL:       roll_manual_en  <= request_wdata[0];
+        INDEX_ROLL_MANUAL:     roll_manual     <= request_wdata[19:0];
+        INDEX_ROLL_OFFSET:     roll_offset     <= request_wdata[19:0];
+        INDEX_ALPHA:           alpha           <= request_wdata[15:0];
+        INDEX_GYRO_K:          gyro_k          <= request_wdata[15:0];
+        INDEX_RATE_K:          rate_k          <= request_wdata[15:0];
+        INDEX_HIST_DECIMATION: hist_decimation <= request_wdata[3:0];
+        INDEX_FRAME_T0:        frame_t0        <= request_wdata;
+        INDEX_ROW_TIME:        row_time        <= request_wdata[23:0];
         default: ;
       endcase
     end
@@ -173,8 +201,8 @@ module config_registers (
   logic control_write;
   logic status_write;
 
-  assign control_write = write & (req_index == INDEX_CONTROL);
-  assign status_write  = write & (req_index == INDEX_STATUS);
+  assign control_write = write & (request_index == INDEX_CONTROL);
+  assign status_write  = write & (request_index == INDEX_STATUS);
 
   // START and ABORT written together act as ABORT alone.
   always_ff @(posedge clk) begin
@@ -183,9 +211,9 @@ module config_registers (
       abort_cmd    <= 1'b0;
       roll_restart <= 1'b0;
     end else begin
-      start_cmd    <= control_write & req_wdata[0] & ~req_wdata[1];
-      abort_cmd    <= control_write & req_wdata[1];
-      roll_restart <= write & (req_index == INDEX_ROLL_CTRL) & req_wdata[1];
+      start_cmd    <= control_write & request_wdata[0] & ~request_wdata[1];
+      abort_cmd    <= control_write & request_wdata[1];
+      roll_restart <= write & (request_index == INDEX_ROLL_CTRL) & request_wdata[1];
     end
   end
 
@@ -203,25 +231,25 @@ module config_registers (
     end else begin
       if (pass_done_pulse) begin
         status_done <= 1'b1;
-      end else if (start_accept || (status_write && req_wdata[3])) begin
+      end else if (start_accept || (status_write && request_wdata[3])) begin
         status_done <= 1'b0;
       end
 
       if (rd_error_pulse) begin
         status_rd_error <= 1'b1;
-      end else if (start_accept || (status_write && req_wdata[4])) begin
+      end else if (start_accept || (status_write && request_wdata[4])) begin
         status_rd_error <= 1'b0;
       end
 
       if (wr_error_pulse) begin
         status_wr_error <= 1'b1;
-      end else if (start_accept || (status_write && req_wdata[5])) begin
+      end else if (start_accept || (status_write && request_wdata[5])) begin
         status_wr_error <= 1'b0;
       end
 
       if (abort_done_pulse) begin
         status_aborted <= 1'b1;
-      end else if (start_accept || (status_write && req_wdata[7])) begin
+      end else if (start_accept || (status_write && request_wdata[7])) begin
         status_aborted <= 1'b0;
       end
     end
@@ -238,7 +266,7 @@ module config_registers (
                    status_rd_error, status_done, aborting, sweeping, busy};
 
   always_comb begin
-    case (req_index)
+    case (request_index)
       INDEX_ID:              read_value = BLOCK_ID;
       INDEX_STATUS:          read_value = {24'd0, status};
       INDEX_SRC_BASE:        read_value = {src_base, 4'd0};
@@ -269,13 +297,13 @@ module config_registers (
     if (rst) begin
       ack <= 1'b0;
     end else begin
-      ack <= req_valid;
+      ack <= request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (req_valid) begin
-      ack_rdata <= req_write ? req_wdata : read_value;
+    if (request) begin
+      ack_rdata <= request_write ? request_wdata : read_value;
     end
   end
 
@@ -318,6 +346,6 @@ module config_registers (
   assign cfg_rate_k          = rate_k;
   assign cfg_hist_decimation = hist_decimation;
 
-  answer_follows_request : assert property (@(posedge clk) disable iff (rst !== 1'b0) req_valid |=> ack);
+  answer_follows_request : assert property (@(posedge clk) disable iff (rst !== 1'b0) req_valid |=> ##1 ack);
 
 endmodule

@@ -30,6 +30,7 @@ module coordinate_generator #(
   output logic [31:0]         query_time,
   input  logic                answer_valid,
   input  logic [19:0]         answer_roll,
+  output logic                query_open,
   output logic                pf_valid,
   input  logic                pf_ready,
   output logic [32*LANES-1:0] pf_sx,
@@ -263,6 +264,10 @@ module coordinate_generator #(
   // An answer that was requested before an abort is still awaited, but it is
   // dropped, and no new request leaves until it has come.
   assign query_valid = query_request && !answer_pending;
+
+  // The front clock gate stays open while a query is requested or awaited, so that an answer
+  // that comes after the pass has ended or been aborted is still seen.
+  assign query_open = query_request | answer_pending;
 
   always_ff @(posedge clk) begin
     if (rst || abort || pass_start) begin

@@ -68,8 +68,10 @@ module islander_eis #(
 
   logic rst;
   logic ring_rst;
+  logic front_clk;
   logic cache_clk;
   logic packer_clk;
+  logic front_clk_en;
   logic cache_clk_en;
   logic packer_clk_en;
 
@@ -83,6 +85,13 @@ module islander_eis #(
     .clk         (ring_clk),
     .reset_n_pin (ring_rst_n),
     .rst         (ring_rst)
+  );
+
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_clk_en),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
   );
 
   clock_gate u_cache_gate (
@@ -216,6 +225,7 @@ module islander_eis #(
 
   logic sweep_start;
   logic sweep_done;
+  logic roll_query_open;
   logic pass_start;
   logic pass_done;
   logic prefetch_idle;
@@ -233,11 +243,13 @@ module islander_eis #(
     .pass_done        (pass_done),
     .prefetch_idle    (prefetch_idle),
     .packer_idle      (packer_idle),
+    .roll_query_open  (roll_query_open),
     .busy             (busy),
     .sweeping         (sweeping),
     .aborting         (aborting),
     .pass_done_pulse  (pass_done_pulse),
     .abort_done_pulse (abort_done_pulse),
+    .front_clk_en     (front_clk_en),
     .cache_clk_en     (cache_clk_en),
     .packer_clk_en    (packer_clk_en)
   );
@@ -303,7 +315,7 @@ module islander_eis #(
   coordinate_generator #(
     .LANES (LANES)
   ) u_coordinate_generator (
-    .clk                (clk),
+    .clk                (front_clk),
     .rst                (rst),
     .pass_start         (pass_start),
     .abort              (aborting),
@@ -325,6 +337,7 @@ module islander_eis #(
     .query_time         (roll_query_time),
     .answer_valid       (roll_answer_valid),
     .answer_roll        (roll_answer),
+    .query_open         (roll_query_open),
     .pf_valid           (pf_group_valid),
     .pf_ready           (pf_group_ready),
     .pf_sx              (pf_group_sx),
@@ -336,6 +349,10 @@ module islander_eis #(
     .ln_sy              (ln_group_sy),
     .ln_last            (ln_group_last)
   );
+
+  // A roll answer is only taken through an open front gate.
+  answer_through_front_gate : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    roll_answer_valid |-> front_clk_en);
 
   // -------------------------------------------------------------------------
   // Prefetcher, tile cache and lanes
@@ -358,7 +375,7 @@ module islander_eis #(
   tile_prefetcher #(
     .LANES (LANES)
   ) u_tile_prefetcher (
-    .clk            (clk),
+    .clk            (front_clk),
     .rst            (rst),
     .sweep_start    (sweep_start),
     .sweep_done     (sweep_done),

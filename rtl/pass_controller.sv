@@ -14,11 +14,13 @@ module pass_controller (
   input  logic pass_done,
   input  logic prefetch_idle,
   input  logic packer_idle,
+  input  logic roll_query_open,
   output logic busy,
   output logic sweeping,
   output logic aborting,
   output logic pass_done_pulse,
   output logic abort_done_pulse,
+  output logic front_clk_en,
   output logic cache_clk_en,
   output logic packer_clk_en
 );
@@ -88,9 +90,16 @@ module pass_controller (
   // -------------------------------------------------------------------------
 
   // Open during reset so that every gated flop sees the synchronous reset.
+  assign front_clk_en  = rst | busy | sweeping | aborting | roll_query_open;
   assign cache_clk_en  = rst | busy | sweeping | aborting;
   assign packer_clk_en = rst | busy | sweeping | aborting;
 
-  gates_open_in_reset : assert property (@(posedge clk) rst |-> cache_clk_en && packer_clk_en);
+  gates_open_in_reset : assert property (@(posedge clk) rst |-> front_clk_en && cache_clk_en && packer_clk_en);
+
+  // The gated units sample these pulses, so their gates must be open in the same cycle.
+  gates_open_for_sweep : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    sweep_start |-> front_clk_en && cache_clk_en && packer_clk_en);
+  gates_open_for_pass : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    pass_start |-> busy && front_clk_en && cache_clk_en && packer_clk_en);
 
 endmodule

@@ -27,7 +27,7 @@ if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
 # ---------------------------------------------------------------- branches
 # A clock net belongs to the root gate or the clock port that it is traced back to, through
 # buffers, inverters and fine clock gates.
-set root_gates {u_cache_gate.u_icg "cache gate" u_packer_gate.u_icg "packer gate"}
+set root_gates {u_front_gate.u_icg "front gate" u_cache_gate.u_icg "cache gate" u_packer_gate.u_icg "packer gate"}
 proc branch_of {net} {
   global branch root_gates
   set name [$net getName]

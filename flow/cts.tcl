@@ -15,8 +15,8 @@ set dbu   [$block getDbUnitsPerMicron]
 buffer_ports
 
 # ---------------------------------------------------------------- root clock gates
-# Both root gates stand side by side at the row nearest the die centre that no macro covers. The
-# centre falls on a north bank, so they end up at the top of the select band.
+# The three root gates stand side by side at the row nearest the die centre that no macro covers.
+# The centre falls on a north bank, so they end up at the top of the select band.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -43,7 +43,7 @@ set gate_y [expr {[$core yMin] + ($gate_y - [$core yMin]) / $row_pitch * $row_pi
 set gate_x [expr {[$core xMin] + ($centre_x - [$core xMin]) / $site_pitch * $site_pitch}]
 
 set root_gates {}
-foreach name {cache packer} {
+foreach name {front cache packer} {
   set inst [$block findInst u_${name}_gate.u_icg]
   if {$inst eq "NULL"} {
     error "cts: no root clock gate u_${name}_gate.u_icg"
@@ -51,10 +51,11 @@ foreach name {cache packer} {
   lappend root_gates $inst
 }
 
-# The cache gate stands west of the centre and the packer gate east of it. Legalization settles
-# them clear of the taps, and they stay fixed from then on.
+# The front gate stands west of the centre, towards the prefetcher and coordinate generator, the
+# cache gate at the centre and the packer gate east of it. Legalization settles them clear of the
+# taps, and they stay fixed from then on.
 set width [[[lindex $root_gates 0] getMaster] getWidth]
-foreach inst $root_gates x [list [expr {$gate_x - $width}] $gate_x] {
+foreach inst $root_gates x [list [expr {$gate_x - 2 * $width}] [expr {$gate_x - $width}] $gate_x] {
   $inst setLocation $x $gate_y
   $inst setPlacementStatus PLACED
 }

@@ -8,7 +8,7 @@ import re
 import sys
 from collections import defaultdict
 
-BRANCHES = ("ungated root", "cache gate", "packer gate", "ring_clk")
+BRANCHES = ("ungated root", "front gate", "cache gate", "packer gate", "ring_clk")
 
 # ---------------------------------------------------------------- inputs
 

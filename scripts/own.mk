@@ -106,7 +106,7 @@ idle-power-fault: $(OWN_CELLS)
 # The first run starts every flop unknown. The second starts the gated units at all ones and the
 # pass controller with no frame in flight, so only the reset term opens the root clock gates.
 OWN_RESET_FILES = $(BENCH_CELLS) $(BENCH_RTL) tb/bench_clocks.sv tb/reset_four_state_tb.sv
-OWN_GATED_UNITS = tile_cache bilinear_lane output_packer
+OWN_GATED_UNITS = tile_prefetcher coordinate_generator tile_cache bilinear_lane output_packer
 OWN_RESET_START = +deposit $(call own_start_ones,$(OWN_GATED_UNITS))
 
 # reset_run(NAME, OPTIONS): a run passes on RESET PASS with no error from the design's assertions

@@ -8,6 +8,7 @@ module reset_four_state_tb;
 
   localparam int RESET_CYCLES = 24;
   localparam int CHECK_CYCLES = 400;
+  localparam int GATE_CYCLES  = 200;
 
   logic         clk;
   logic         ring_clk;
@@ -88,6 +89,17 @@ module reset_four_state_tb;
 
   // With +deposit the pass controller starts with no frame in flight, so only the reset term
   // can open the root clock gates. The simulator starts the gated units at all ones.
+  // The synchronizer gives rst no value for its first two edges, which the two-state units read
+  // as 0, so their assertions would judge the all-ones start. They are held off until rst is 1.
+  initial begin
+    if ($test$plusargs("deposit")) begin
+      $assertoff(0, dut);
+      wait (dut.rst === 1'b1);
+      $asserton(0, dut);
+      $display("%0.1f ns: design assertions on from the first cycle of reset", $realtime);
+    end
+  end
+
   initial begin
     if ($test$plusargs("deposit")) begin
       force dut.u_pass_controller.busy     = 1'b0;
@@ -104,6 +116,8 @@ module reset_four_state_tb;
 `ifdef RESET_GATES_SHUT
   // Fault case: the root gates lose their reset term and open only for a frame in flight.
   initial begin
+    force dut.u_front_gate.u_icg.ENA  = dut.u_pass_controller.busy | dut.u_pass_controller.sweeping
+                                       | dut.u_pass_controller.aborting;
     force dut.u_cache_gate.u_icg.ENA  = dut.u_pass_controller.busy | dut.u_pass_controller.sweeping
                                        | dut.u_pass_controller.aborting;
     force dut.u_packer_gate.u_icg.ENA = dut.u_pass_controller.busy | dut.u_pass_controller.sweeping
@@ -199,6 +213,18 @@ module reset_four_state_tb;
 
     if (dut.u_pass_controller.sweeping !== 1'b0)
       miss("sweep", "the tag sweep after reset has not ended");
+
+    // root gates shut once the sweep is over, with no frame started
+    for (int cycle = 0; cycle < GATE_CYCLES; cycle++) begin
+      @(negedge clk);
+      expect_level("front gate enable", dut.u_front_gate.u_icg.ENA, 1'b0,
+                   $sformatf("cycle %0d after the sweep", cycle));
+      expect_level("cache gate enable", dut.u_cache_gate.u_icg.ENA, 1'b0,
+                   $sformatf("cycle %0d after the sweep", cycle));
+      expect_level("packer gate enable", dut.u_packer_gate.u_icg.ENA, 1'b0,
+                   $sformatf("cycle %0d after the sweep", cycle));
+    end
+
     foreach (misses[key])
       $display("MISS  %s in %0d checks", key, misses[key]);
     if (errors == 0)

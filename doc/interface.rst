@@ -117,8 +117,9 @@ OKAY. These four sticky bits clear when 1 is written to them, and all four
 clear when START is accepted. An event that sets a sticky bit wins over a
 clearing write or START in the same cycle, and error responses taken during an
 abort also set RD_ERROR and WR_ERROR. ``IDLE`` is 1 when none of BUSY, SWEEP
-and ABORTING is set. STATUS reads 0x02 during the sweep that follows a reset and
-0x40 after it.
+and ABORTING is set. STATUS is 0x02 during the sweep that follows a reset and
+0x40 after it. At the nominal clocks the ring node refuses accesses until after
+that sweep, so the first read that is accepted returns 0x40.
 
 The pass registers (3 to 15, 20 and 21) are shadowed. The filter registers
 (``ALPHA``, ``GYRO_K``, ``RATE_K`` and ``HIST_DECIMATION``) are live.

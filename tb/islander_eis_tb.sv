@@ -542,6 +542,32 @@ module islander_eis_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Commands a set number of clk edges apart
+  // -------------------------------------------------------------------------
+
+  // At 100 ns a ring packet ends within one clk period and an access takes
+  // about eight edges, so two commands can land early in the 64-cycle sweep.
+  localparam real SLOW_PERIOD_NS = 100.0;
+
+  task automatic set_clk_period(input real period_ns);
+    @(posedge clk);
+    u_clocks.clk_period_ns = period_ns;
+    clk_period_ns = period_ns;
+  endtask
+
+  // Writes a register and returns the clk edge count at its packet's last byte
+  task automatic write_counted(input int index, input logic [31:0] value,
+                               output longint unsigned last_byte_cycle);
+    fork
+      reg_write(index, value);
+      begin
+        @(posedge u_ring.sending_last);
+        last_byte_cycle = clk_cycle;
+      end
+    join
+  endtask
+
+  // -------------------------------------------------------------------------
   // Destination plane samples
   // -------------------------------------------------------------------------
 
@@ -891,6 +917,84 @@ module islander_eis_tb;
     run_pass("dr3_b");
     run_pass("geo_a");
     run_pass("geo_b");
+
+    run_fill_aborts();
+  endtask
+
+  // Starts the loaded pass and writes ABORT so that its packet ends delay clk
+  // edges after START's, at the slow clock. A delay of zero sends ABORT right
+  // behind START at the nominal clock. Where the abort fell is read from the
+  // ports: SWEEP in the STATUS read that follows it, and whether any read was
+  // issued. The next pass, on other bases, is then checked in full.
+  task automatic abort_and_start(input string next, input int delay, input bit in_sweep);
+    logic [31:0] status;
+    logic [31:0] after_abort;
+    longint unsigned start_cycle;
+    longint unsigned abort_cycle;
+    real nominal_ns = clk_period_ns;
+    int reads = u_memory.reads_accepted;
+    string aborted = case_name;
+    string place;
+
+    u_read_checker.quiet = 1'b1;
+    u_write_checker.quiet = 1'b1;
+    if (delay > 0) set_clk_period(SLOW_PERIOD_NS);
+    write_counted(CONTROL, START, start_cycle);
+    if (delay > 0 && clk_cycle < start_cycle + longint'(delay))
+      clocks(int'(start_cycle + longint'(delay) - clk_cycle));
+    write_counted(CONTROL, ABORT, abort_cycle);
+    reg_read(STATUS, after_abort);
+    wait_idle(status, 20000);
+    if (delay > 0) begin
+      if (abort_cycle - start_cycle != longint'(delay))
+        fail($sformatf("%s: ABORT packet ended %0d edges after START's, %0d intended", aborted,
+                       abort_cycle - start_cycle, delay));
+      set_clk_period(nominal_ns);
+    end
+
+    if (after_abort & SWEEP) place = "the sweep";
+    else if (u_memory.reads_accepted != reads) place = "the pass after the fill";
+    else place = "the table fill";
+    $display("%0d ns abort: %s, ABORT %0d edges after START, STATUS %h, in %s, then %s",
+             $time, aborted, abort_cycle - start_cycle, after_abort, place, next);
+    if (status !== (IDLE | ABORTED))
+      fail($sformatf("%s: STATUS %h after the abort, expected %h", aborted, status,
+                     IDLE | ABORTED));
+    if (!(after_abort & (ABORTING | ABORTED)))
+      fail($sformatf("%s: STATUS %h just after ABORT", aborted, after_abort));
+    if (in_sweep && !(after_abort & SWEEP))
+      fail($sformatf("%s: ABORT %0d edges after START missed the sweep", aborted, delay));
+    if (!in_sweep && (after_abort & SWEEP))
+      fail($sformatf("%s: ABORT %0d edges after START fell in the sweep", aborted, delay));
+    if (u_memory.reads_accepted != reads)
+      fail($sformatf("%s: %0d reads issued before the abort, none expected in the table fill",
+                     aborted, u_memory.reads_accepted - reads));
+
+    load_case(next);
+    program_case();
+    u_read_checker.quiet = 1'b0;
+    u_write_checker.quiet = 1'b0;
+    start_pass();
+    wait_idle(status);
+    check_pass(status);
+  endtask
+
+  // Aborts in the sweep and in the first strip's table fill. The pass is
+  // deterministic for a given clock ratio, so each point is a fixed edge count.
+  // At 67 edges ABORT meets the pass start and at 79 the first roll query is open.
+  task automatic run_fill_aborts();
+    int delays [] = '{8, 40, 67, 79, 150, 400, 900, 0};
+    bit in_sweep [] = '{1, 1, 0, 0, 0, 0, 0, 0};
+    string names [2] = '{"fill_a", "fill_b"};
+
+    u_memory.read_latency = 40;
+    load_case("fill_a");
+    program_case();
+    settle_imu();
+    foreach (delays[i]) abort_and_start(names[(i + 1) % 2], delays[i], in_sweep[i]);
+
+    // earliest ABORT the ring handshake allows, then the same pass again
+    abort_and_start(case_name, 6, 1'b1);
   endtask
 
   // -------------------------------------------------------------------------
@@ -972,6 +1076,123 @@ module islander_eis_tb;
     wait_idle(status);
     check_pass(status);
 
+    reset_with_query_open();
+
+    // STATUS in the sweep after a reset. At the nominal clock the 64-cycle
+    // sweep ends before the ring node takes its first access, so the sweep is
+    // also read with clk slowed to 3 ns, where it outlasts the node's refusal.
+    u_read_checker.quiet = 1'b1;
+    u_write_checker.quiet = 1'b1;
+    begin
+      int sweeps;
+      int idles;
+      status_in_reset_sweep(clk_period_ns, 12, 6.0, sweeps, idles);
+      if (idles == 0)
+        fail("no STATUS read answered after the resets at the nominal clock");
+      status_in_reset_sweep(3.0, 12, 6.0, sweeps, idles);
+      if (sweeps == 0)
+        fail("no STATUS read answered in the sweep after a reset");
+    end
+    u_read_checker.quiet = 1'b0;
+    u_write_checker.quiet = 1'b0;
+  endtask
+
+  // Resets clk alone in the second strip's table fill while a roll query is
+  // open, then runs a full pass on a new roll history. The pass is
+  // deterministic, and 340 edges after its first write response the domain
+  // enters reset 7 cycles after the strip's first query was accepted.
+  localparam int QUERY_CUT_EDGES = 340;
+
+  task automatic reset_with_query_open();
+    logic [31:0] status;
+
+    load_case("query_cut");
+    program_case();
+    settle_imu();
+    start_pass();
+    while (u_write_checker.responses < 1) clocks(1);
+    clocks(QUERY_CUT_EDGES);
+    if (u_write_checker.responses >= u_write_checker.expected_bursts)
+      fail("query_cut: the pass ended before the reset");
+    drive_rst_n(1'b0);
+    $display("%0d ns reset: clk reset %0d edges after the first write response", $time,
+             QUERY_CUT_EDGES);
+    clocks(3);
+    cut_pass();
+    u_read_checker.quiet = 1'b1;
+    u_write_checker.quiet = 1'b1;
+    clocks(97);
+    drive_rst_n(1'b1);
+    forget_registers();
+
+    clocks(200);
+    reg_read_settled(STATUS, status);
+    if (status !== IDLE)
+      fail($sformatf("query_cut: STATUS %h after the reset, expected %h", status, IDLE));
+    check_memory("query_cut after the reset");
+
+    load_case("query_next");
+    program_case();
+    settle_imu();
+    u_read_checker.quiet = 1'b0;
+    u_write_checker.quiet = 1'b0;
+    start_pass();
+    wait_idle(status);
+    check_pass(status);
+  endtask
+
+  // Reads STATUS around the end of a reset of clk, whose 20 ns pulse moves by
+  // step_ns a trial against the read's packet. An answered read must show the
+  // sweep (0x02) or idle (0x40), and STATUS must read 0x40 after the trial.
+  task automatic status_in_reset_sweep(input real period_ns, input int steps, input real step_ns,
+                                       output int sweeps, output int idles);
+    logic [31:0] value;
+    bit refused;
+    bit answered;
+    int refusals = 0;
+    real nominal_ns = clk_period_ns;
+
+    sweeps = 0;
+    idles = 0;
+    u_clocks.clk_period_ns = period_ns;
+    clk_period_ns = period_ns;
+    for (int step = 0; step < steps; step++) begin
+      realtime rise;
+      @(posedge ring_clk);
+      fork
+        begin
+          repeat (6) @(posedge ring_clk);
+          u_ring.access(1'b0, 5'(STATUS), 32'h0, value, refused, answered);
+        end
+        begin
+          #(1.1 + step_ns * step);
+          rst_n = 1'b0;
+          #20.0;
+          rst_n = 1'b1;
+          rise = $realtime;
+        end
+      join
+      forget_registers();
+      if (!answered)
+        fail($sformatf("STATUS read %0.1f ns after the reset unanswered", u_ring.sent_time - rise));
+      else if (refused)
+        refusals++;
+      else if (value === SWEEP)
+        sweeps++;
+      else if (value === IDLE)
+        idles++;
+      else
+        fail($sformatf("STATUS reads %h with its packet %0.1f ns after the reset, %h or %h expected",
+                       value, u_ring.sent_time - rise, SWEEP, IDLE));
+      clocks(100);
+      reg_read_settled(STATUS, value);
+      if (value !== IDLE)
+        fail($sformatf("STATUS %h once idle after the reset, %h expected", value, IDLE));
+    end
+    u_clocks.clk_period_ns = nominal_ns;
+    clk_period_ns = nominal_ns;
+    $display("%0d ns reset: STATUS at a clk period of %0.3f ns, %0d refused, %0d in the sweep, %0d idle",
+             $time, period_ns, refusals, sweeps, idles);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1224,6 +1445,12 @@ module islander_eis_tb;
     reg_write(STATUS, ABORTED);
     status_expect(IDLE, "ABORTED cleared");
 
+    // OW or OH zero ends with DONE and no bus traffic, then a normal pass
+    zero_size_pass(32'h0020_0000, 1'b1);
+    zero_size_pass(32'h0000_0030, 1'b1);
+    zero_size_pass(32'h0020_0000, 1'b0);
+    run_pass("reg_pass");
+
     // packets for other nodes, and answers, pass unchanged
     u_ring.pass_through(u_ring.packet(8'h33, 8'h80 | 8'(SRC_BASE), 32'h1234_5670));
     u_ring.pass_through(u_ring.packet(8'h5B, 8'h00 | 8'(ID), 32'h0));
@@ -1251,6 +1478,34 @@ module islander_eis_tb;
       reg_expect(SRC_PITCH, case_register(SRC_PITCH), "SRC_PITCH after a short packet");
       reg_expect(SRC_BASE, case_register(SRC_BASE), "SRC_BASE after extra bytes");
     end
+  endtask
+
+  task automatic zero_size_pass(input logic [31:0] size, input bit manual);
+    logic [31:0] status;
+    int reads = u_memory.reads_accepted;
+    int bursts = u_memory.bursts_written;
+    string what = $sformatf("DST_SIZE %h, ROLL_CTRL %0d", size, manual);
+
+    load_case("reg_pass");
+    program_case();
+    reg_write(DST_SIZE, size);
+    reg_write(ROLL_CTRL, {31'h0, manual});
+    u_read_checker.quiet = 1'b1;
+    u_write_checker.quiet = 1'b1;
+    start_pass();
+    wait_idle(status, 5000);
+    if (status !== (IDLE | DONE))
+      fail($sformatf("%s: STATUS %h at the end of the pass, expected %h", what, status,
+                     IDLE | DONE));
+    clocks(500);
+    if (u_memory.reads_accepted != reads || u_memory.bursts_written != bursts
+        || u_memory.outstanding_reads() != 0 || u_memory.open_bursts() != 0)
+      fail($sformatf("%s: %0d reads and %0d bursts issued", what, u_memory.reads_accepted - reads,
+                     u_memory.bursts_written - bursts));
+    check_memory(what);
+    u_read_checker.quiet = 1'b0;
+    u_write_checker.quiet = 1'b0;
+    reg_write(STATUS, DONE);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1305,6 +1560,7 @@ module islander_eis_tb;
       "registers":      return 220.0e3;
       "history":        return 200.0e3;
       "warm":           return 40.0e3;
+      "abort":          return 1000.0e3;
       default:          return 100.0e3;
     endcase
   endfunction

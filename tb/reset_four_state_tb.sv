@@ -87,8 +87,6 @@ module reset_four_state_tb;
   // Start state
   // -------------------------------------------------------------------------
 
-  // With +deposit the pass controller starts with no frame in flight, so only the reset term
-  // can open the root clock gates. The simulator starts the gated units at all ones.
   // The synchronizer gives rst no value for its first two edges, which the two-state units read
   // as 0, so their assertions would judge the all-ones start. They are held off until rst is 1.
   initial begin
@@ -100,6 +98,8 @@ module reset_four_state_tb;
     end
   end
 
+  // With +deposit the pass controller starts with no frame in flight, so only the reset term
+  // can open the root clock gates. The simulator starts the gated units at all ones.
   initial begin
     if ($test$plusargs("deposit")) begin
       force dut.u_pass_controller.busy     = 1'b0;

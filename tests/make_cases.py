@@ -521,6 +521,21 @@ def abort_cases():
     emit(first)
     emit(same_geometry(first, "geo_b", "two frames on one geometry, second", 66))
 
+    # Passes aborted while the first strip's table fills, each followed by a
+    # start of the other one. Both use estimated roll, so that an abort can
+    # meet a roll query that is still open.
+    rng = random.Random(69)
+    beats = imu_stream(24, 9000, 1000, 30.0, 40.0, rng)
+    regs = estimated_registers((64, 48), (40, 24), (32.37, 24.61), 12000, 300 * 256,
+                               decimation=1)
+    fill_a = Case("fill_a", "estimated roll, aborted in the first table fill", regs,
+                  textured_plane(64, 48, rng), rng, beats)
+    emit(fill_a)
+    regs = model.Registers(**vars(fill_a.regs))
+    place_planes(regs)
+    emit(Case("fill_b", "fill_a's geometry at new source and destination bases", regs,
+              textured_plane(64, 48, rng), rng, estimator=fill_a.estimator))
+
 
 def reset_cases():
     ALLOCATOR.restart()
@@ -530,6 +545,19 @@ def reset_cases():
                      angle(135)))
     emit(manual_case("reset_idle", "start right after a reset with no frame", 72,
                      (64, 48), (40, 36), angle(300)))
+
+    # estimated roll, so that the table fill of every strip queries the history
+    rng = random.Random(73)
+    beats = imu_stream(24, 30000, 1000, -70.0, -60.0, rng)
+    regs = estimated_registers((64, 64), (48, 40), (32.37, 32.61), 33000, 250 * 256,
+                               decimation=1)
+    emit(Case("query_cut", "estimated roll, cut by a reset of clk with a query open", regs,
+              textured_plane(64, 64, rng), rng, beats))
+    beats = imu_stream(24, 80000, 1000, 160.0, 25.0, rng)
+    regs = estimated_registers((64, 48), (40, 36), (31.37, 23.61), 84000, 300 * 256,
+                               plane=1, decimation=1)
+    emit(Case("query_next", "estimated roll, chroma, first pass after that reset", regs,
+              textured_plane(64, 48, rng), rng, beats))
 
 
 def register_cases():

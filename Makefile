@@ -11,7 +11,7 @@ THREADS      ?= 4
 all: place
 
 help:
-	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early ci signoff own-checks own-faults"
+	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views ci signoff own-checks own-faults"
 
 -include $(wildcard tools/*.mk)
 -include flow/flow.mk

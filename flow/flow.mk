@@ -200,6 +200,28 @@ flow-checks: $(FLOW_DIR)/7_place.odb
 
 flow-ci: place flow-checks check-floorplan check-floorplan-fault equivalence early
 
+# ---------------------------------------------------------------- hand-off views
+# The routed block as chip integration takes it: GDS, abstract LEF, a timing view per corner, the
+# netlist, extracted wires and the constraints of both modes. The timing views are written from
+# the constraints without their driving cell, which the top supplies.
+VIEWS_DIR := $(BUILD)/views
+VIEW_SDC  := $(VIEWS_DIR)/func_views.sdc
+
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	@grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/reports/$(FINAL_STAGE)_summary.txt flow/views.tcl $(VIEW_SDC)
+	$(call run,views_slow,flow/views.tcl,VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) MODE_SDC=$(VIEW_SDC))
+
+$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/reports/$(FINAL_STAGE)_summary.txt flow/views.tcl $(VIEW_SDC)
+	$(call run,views_fast,flow/views.tcl,VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) MODE_SDC=$(VIEW_SDC))
+
+.PHONY: views
+views: $(GDS) $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+	@cp $(GDS) $(FLOW_DIR)/$(FINAL_STAGE).spef $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
 # ---------------------------------------------------------------- sign-off
 # Every result is rebuilt where its inputs changed, then the whole sign-off and the project's own
 # checks run, the latter on the routed design, its netlist and its extracted wires. One whole run

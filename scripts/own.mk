@@ -9,6 +9,11 @@ OWN_DEF     ?= $(FLOW_DIR)/7_place.def
 OWN_NETLIST ?= $(FLOW_DIR)/7_place.v
 OWN_SPEF    ?=
 OWN_CHAINS  ?= $(FLOW_DIR)/reports/scan_chains.txt
+
+# The placed netlist comes from the stage that writes the equivalence netlist, so the default
+# netlist is never older than the placement.
+$(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place_equiv.v ;
+
 OWN_LEFS     = $(CELL_LEFS) $(MACRO_LEFS)
 
 OWN_TYPICAL_LIBS := $(foreach vt,$(FLAVOURS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
@@ -85,7 +90,7 @@ idle_power = python3 scripts/idle_power.py --simulate "$(OWN_POWER_RUN)" --windo
              --power "$(OWN_POWER_TCL)" --netlist $(OWN_NETLIST) --def $(OWN_DEF) \
              $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --scope $(BENCH_TOP)/dut --out $(1) $(2)
 
-idle-power: $(OWN_CELLS)
+idle-power: $(OWN_CELLS) $(OWN_NETLIST)
 	@$(call idle_power,$(OWN_DIR)/power)
 
 # Idle figures moved onto the load window must read as full load.
@@ -148,7 +153,7 @@ define scan_shift
 	@grep -q "^SCAN DONE" $(OWN_DIR)/$(1)/shift.log || { tail -5 $(OWN_DIR)/$(1)/shift.log; exit 1; }
 endef
 
-scan-shift: $(OWN_CELLS)
+scan-shift: $(OWN_CELLS) $(OWN_NETLIST)
 	$(call scan_shift,scan,$(OWN_NETLIST))
 	@python3 scripts/scan_shift.py check --chains $(OWN_CHAINS) --pattern $(OWN_DIR)/scan/pattern.hex \
 	  --response $(OWN_DIR)/scan/response.hex

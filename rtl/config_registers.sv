@@ -346,6 +346,7 @@ module config_registers (
   assign cfg_rate_k          = rate_k;
   assign cfg_hist_decimation = hist_decimation;
 
-  answer_follows_request : assert property (@(posedge clk) disable iff (rst !== 1'b0) req_valid |=> ##1 ack);
+  request_copied : assert property (@(posedge clk) disable iff (rst !== 1'b0) req_valid |=> request);
+  answer_follows_request : assert property (@(posedge clk) disable iff (rst !== 1'b0) request |=> ack);
 
 endmodule

@@ -10,3 +10,5 @@ route_2_port_buffers,whole RTL LANES 3,11_eco,49.9,0.0,6.1,0,0,10524.4,56.2,sign
 signoff_1,whole RTL LANES 3,11_eco,56.6,0.0,5.7,0,0,10524,56.2,SIGNOFF FAIL: 25 passed; structure and crossings need [[allow]] and [[crossing]] entries; record needs --record; every layout check passed
 route_3_clock_gates,whole RTL LANES 3,11_eco,22.6,0.0,8.2,0,0,10526.1,56.2,clock gates held to SLVT ICGx2 and up; hold repaired to 15 ps; sign-off slack electrical and clocks pass at 28.4 and 8.0 ps
 signoff_2,whole RTL LANES 3,11_eco,28.0,0.0,6.8,0,0,10499,56.1,SIGNOFF FAIL only on record (pending row left after --record wrote the figures); every other check passed
+route_4_front_gate,whole RTL LANES 3,11_eco,36.8,0.0,11.8,0,0,10578.1,56.4,front root gate and gated register writes; idle cell power 10.5% of full load (was 32.8%); clock report 305.9 ps insertion and 61.8 ps skew at SS
+signoff_3,whole RTL LANES 3,11_eco,44.4,0.0,9.4,0,0,10578.1,56.4,SIGNOFF PASS: 28 passed; own scripts pass (idle cell power 10.5% of full load); RTL frozen at this commit

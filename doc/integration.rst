@@ -25,6 +25,11 @@ flop and SRAM clock pin at SS. ``ring_clk`` runs at 100 MHz and has no phase
 relation to ``clk``. In scan shift both clocks run at 100 MHz with ``scan_en``
 high.
 
+With no pass in flight, three root clock gates stop the prefetcher, coordinate
+generator, tile cache, lanes and packer. The roll estimator, IMU ingress,
+registers and the clk side of the ring crossing stay clocked, so the roll
+follows the IMU between passes, and ``clk`` must keep running for that.
+
 3 Resets
 ========
 

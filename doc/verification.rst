@@ -25,19 +25,23 @@ run                 contents
 ``shutter``         rolling shutter under a constant roll rate (DR-7)
 ``frame``           Y, Cb and Cr of one frame, edges, far rows and columns
 ``stress``          back-pressure, error responses, DR-2, locked slots
-``abort``           abort and restart, two frames on one geometry (DR-3, DR-4)
-``clk_reset``       reset of clk alone in mid-traffic, start after reset
+``abort``           abort and restart, two frames on one geometry (DR-3, DR-4),
+                    aborts in the sweep and the first table fill (R3-5, R3-8)
+``clk_reset``       reset of clk alone in mid-traffic and with a roll query open,
+                    start after reset, STATUS in the post-reset sweep (R3-3, R3-7)
 ``ring_reset``      reset of ring_clk alone in mid-packet
 ``ring_handshake``  clk resets of 2, 5 and 50 cycles across ring accesses
-``registers``       reset values, access types and command rules
+``registers``       reset values, access types, command rules, zero-size passes
+                    (R3-6)
 ``history``         roll history over 64 ms, queries outside it
 ``warm``            warm-cache rate at 0 degrees (DR-9)
 ==================  ==========================================================
 
 All runs pass on the RTL in the sign-off command's Verilator build and in the
-team's simulator in four states. The last ``signoff run --only
-bench,coverage,mutants`` covered 99.0% of lines and 98.3% of branches, and
-caught 27 of 30 mutants in the general draw and 19 of 20 in control logic.
+team's simulator in four states, and on the synthesized and routed netlists
+in the command's gate-level runs. The whole sign-off of the frozen RTL
+(``runs/signoff_3.rst``) covered 99.2% of lines and 98.5% of branches, and
+caught 27 of 30 mutants in the general draw and 20 of 20 in control logic.
 
 2 Surviving mutants
 ===================
@@ -54,21 +58,39 @@ no.    mutant                                          reason it survives
                                                        carries the marker of a lane past the row.
 21     constant 3'd4 of the prefetcher's modulo-3 sum  The sum reaches 4 only for x of 7,168 or
        of lane 1 changed to 3'd5                       more, beyond the 6,144-sample frame limit.
-28     test enable of the cache clock gate inverted    The gate is then always open. The cache and
-                                                       lanes are idle or flushed by the next pass
+25     enable of the front clock gate stuck at 1       The gate is then always open. The prefetcher
+                                                       and coordinate generator are idle, or
+                                                       cleared by the next sweep and pass start,
                                                        whenever the gate would be closed, so only
-                                                       power differs.
-90     ``answered`` of the ring node reduced to        The answer falls within three clk cycles of
-       ``answer_seen``                                 the request, while the node decides its next
-                                                       packet at least 13 ring cycles later.
+                                                       power differs, which no port shows. The
+                                                       idle-power check was not run on this mutant.
 =====  ==============================================  ===========================================
+
+Mutants 28 (cache gate test enable inverted) and 90 (the ring node's
+``answered``), survivors of the run before the front gate, are not among the
+survivors of this run, whose draw the RTL change moved. Their reasons still
+hold wherever they are drawn.
 
 3 Not covered by the testbench
 ==============================
 
 Some rules cannot be seen at the ports and are held by assertions in the RTL:
 the lanes never pass the looked-up count, each bank gets one address per
-group, and both root clock gates are open during reset. ``rd_axi_rready`` is
+group, the three root clock gates are open during reset and with
+``sweep_start`` and ``pass_start``, and the front gate is open with every roll
+answer. ``rd_axi_rready`` is
 also held low when no read is outstanding, as the interface states. Random
 SRAM contents at power-up are covered by the sign-off command's random starts
 of the gate-level runs, not by the testbench.
+
+The abort and reset points of the R3 cases are placed by fixed clk edge
+counts from a port event, because the pass is deterministic for a given clock
+ratio. That a roll query was open at the abort of 79 edges, the ring abort and
+the reset of ``query_cut`` was seen once in a waveform, not by the testbench,
+so a change of the pipeline's timing can move these points without a test
+failing. The bench then still checks the pass that follows bit-exact.
+
+The four-state reset run that starts the gated units at all ones holds the
+design's assertions off until ``rst`` first reads 1. The two-state units read
+the synchronizer's unknown output as 0 for two edges, and their assertions
+would otherwise judge the deposited start.

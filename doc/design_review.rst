@@ -200,21 +200,22 @@ The findings and their cover are listed below.
      - moderate
      - ``pass_start`` is raised only while BUSY is set and ABORTING is clear,
        and SWEEP falls with ``sweep_done`` (specification 11.1).
-     - ``test=abort`` case aborted five cycles after START. Assertion
-       ``gates_open_for_pass``.
+     - ``test=abort`` cases aborted 6, 8 and 40 cycles after START, inside
+       the sweep. Assertion ``gates_open_for_pass``.
    * - R3-6
      - A pass with ``OW`` or ``OH`` zero produces no groups and would never
        end, holding every gate open.
      - moderate
      - The packer ends such a pass with DONE (specification 4).
-     - ``test=frame`` empty-plane case.
+     - ``test=registers`` zero-size passes, with manual and estimated roll.
    * - R3-7
      - STATUS is given as 0x42 after reset, with IDLE and SWEEP both set,
        against the rule that IDLE is set only when BUSY, SWEEP and ABORTING
        are clear.
      - minor
      - Reset value corrected to 0x02 (interface 2).
-     - ``test=registers`` reads STATUS during and after the post-reset sweep.
+     - ``test=clk_reset`` reads STATUS during and after the post-reset sweep,
+       with clk slowed to 3 ns so that the sweep outlasts the ring's refusal.
    * - R3-8
      - ABORT during a strip's table fill with the prefetcher and packer idle.
        The abort completes at once, and the coordinate generator could freeze

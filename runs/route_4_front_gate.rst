@@ -67,6 +67,9 @@ Full-load cell power (mW, TT)   18.78           18.52
 Idle share of full load         32.8%           10.5%
 ==============================  ==============  ==============
 
+The placed design, with its power estimated from placement, read 9.4% in a
+later ``make idle-power`` at four threads, against 23.6% before the change.
+
 The three root gates stand side by side at (125.6, 74.8) to (127.7, 74.5) um,
 the first row clear of the banks near the die centre. The front branch holds
 8,884 sinks and the ungated root 3,219. The latest sink is the bank r3_c1

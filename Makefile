@@ -19,6 +19,10 @@ help:
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/own.mk
+-include scripts/clocks.mk
+-include scripts/power.mk
+-include scripts/hold.mk
+-include scripts/pictures.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -1,10 +1,20 @@
 # ---------------------------------------------------------------------------
-# clock_report.tcl : clock arrival at every sink, one corner
+# clock_report.tcl : clock arrival at every sink, one corner and mode
 # ---------------------------------------------------------------------------
 
 set stage_input $::env(CLOCK_STAGE)
 set corners [list $::env(CLOCK_CORNER)]
 set ::clock_tree_built 1
+
+set mode func
+if {[info exists ::env(CLOCK_MODE)]} {
+  set mode $::env(CLOCK_MODE)
+}
+if {$mode eq "shift"} {
+  set ::env(MODE_SDC) $::env(SHIFT_SDC)
+} elseif {$mode ne "func"} {
+  error "clock report: unknown mode $mode"
+}
 source flow/setup.tcl
 
 set block [ord::get_db_block]
@@ -12,11 +22,14 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- parasitics
 # A routed design is extracted. A placed one takes the tree's own estimate, the clock wires on
-# their planned layer.
+# their planned layer. The extraction reaches the timer only through a SPEF file, so each session
+# writes its own beside its table, to keep parallel sessions apart, and drops it once read.
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
+  set spef [file rootname $::env(CLOCK_TSV)].spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $flow_dir/${stage_input}_$::env(CLOCK_CORNER).spef
-  read_spef $flow_dir/${stage_input}_$::env(CLOCK_CORNER).spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set parasitics extracted
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
@@ -54,18 +67,35 @@ proc branch_of {net} {
   error "clock report: [$driver getName] has no clock input"
 }
 
-# ---------------------------------------------------------------- sinks
-# A sink is a macro clock pin, or the clock pin of a register or latch whose outputs carry no clock.
+# Fanout is the number of input pins on the net that a gate drives.
+proc fanout_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+    return $loads
+  }
+  error "clock report: [$inst getName] drives no net"
+}
+
+# ---------------------------------------------------------------- header
 set report [open $::env(CLOCK_TSV) w]
 puts $report "# stage $stage_input"
 puts $report "# corner $::env(CLOCK_CORNER)"
+puts $report "# mode $mode"
 puts $report "# parasitics $parasitics"
-foreach {name label} $root_gates {
-  set box [[$block findInst $name] getBBox]
-  puts $report [format "# gate %s %.3f %.3f" $name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+foreach clock [all_clocks] {
+  puts $report [format "# clock %s %.1f" [get_name $clock] [get_property $clock period]]
 }
-puts $report "pin\tkind\tbranch\tx_um\ty_um\tearly_ps\tlate_ps"
 
+# ---------------------------------------------------------------- sinks
+# A sink is a macro clock pin, or the clock pin of a register or latch whose outputs carry no clock.
+# The worst slew of each branch is taken at the same pins.
+puts $report "pin\tkind\tbranch\tx_um\ty_um\tearly_ps\tlate_ps"
 set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -85,11 +115,46 @@ foreach inst [$block getInsts] {
 
   set pin [get_pins [$inst getName]/[[$clock_pin getMTerm] getName]]
   set box [$clock_pin getBBox]
+  set sink_branch [branch_of [$clock_pin getNet]]
   puts $report [format "%s\t%s\t%s\t%.3f\t%.3f\t%.2f\t%.2f" [get_full_name $pin] \
-    [expr {[$master isBlock] ? "macro" : "register"}] [branch_of [$clock_pin getNet]] \
+    [expr {[$master isBlock] ? "macro" : "register"}] $sink_branch \
     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
     [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   incr count
+
+  set slew [get_property $pin slew_max]
+  if {![info exists worst_slew($sink_branch)] || $slew > [lindex $worst_slew($sink_branch) 0]} {
+    set worst_slew($sink_branch) [list $slew [get_full_name $pin]]
+  }
+}
+
+# ---------------------------------------------------------------- clock gates
+# Every clock gate cell but the three root gates is a fine gate, placed in the branch of its clock
+# input. Names lose the escapes of the database, as the pin names do. Locations are lower left
+# corners.
+puts $report "gate\tkind\tbranch\tmaster\tfanout\tx_um\ty_um"
+set gates 0
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![string match ICG* $cell]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  if {[dict exists $root_gates $name]} {
+    set kind root
+    set gate_branch [dict get $root_gates $name]
+  } else {
+    set kind fine
+    set gate_branch [branch_of [[$inst findITerm CLK] getNet]]
+  }
+  set box [$inst getBBox]
+  puts $report [format "%s\t%s\t%s\t%s\t%d\t%.3f\t%.3f" $name $kind $gate_branch $cell [fanout_of $inst] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  incr gates
+}
+
+# ---------------------------------------------------------------- slew
+puts $report "branch\tslew_ps\tpin"
+foreach name [lsort [array names worst_slew]] {
+  puts $report [format "%s\t%.2f\t%s" $name {*}$worst_slew($name)]
 }
 close $report
-puts "clock report: $count sinks at $::env(CLOCK_CORNER), $parasitics wires, in $::env(CLOCK_TSV)"
+puts "clock report: $count sinks and $gates clock gates at $::env(CLOCK_CORNER) in $mode mode, $parasitics wires, in $::env(CLOCK_TSV)"

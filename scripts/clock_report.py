@@ -9,8 +9,24 @@ import sys
 from collections import defaultdict
 
 BRANCHES = ("ungated root", "front gate", "cache gate", "packer gate", "ring_clk")
+ROOT_GATES = {"front gate": "u_front_gate.u_icg", "cache gate": "u_cache_gate.u_icg",
+              "packer gate": "u_packer_gate.u_icg"}
+CLOCKS = ("clk", "ring_clk")
+FACTS = ("stage", "corner", "mode", "parasitics")
+
+# Each table of an arrival file starts at its own header row.
+TABLES = {
+    "pin": ("sinks", ("pin", "kind", "branch", "x_um", "y_um", "early_ps", "late_ps")),
+    "gate": ("gates", ("gate", "kind", "branch", "master", "fanout", "x_um", "y_um")),
+    "branch": ("slews", ("branch", "slew_ps", "pin")),
+}
+KINDS = {"sinks": ("register", "macro"), "gates": ("root", "fine")}
 
 # ---------------------------------------------------------------- inputs
+
+
+class TableError(Exception):
+    pass
 
 
 def read_config(path):
@@ -23,31 +39,87 @@ def read_config(path):
     return settings
 
 
+def parse_row(columns, fields):
+    row = {}
+    for column, field in zip(columns, fields):
+        if column.endswith(("_um", "_ps")):
+            row[column[:-3]] = float(field)
+        elif column == "fanout":
+            row[column] = int(field)
+        elif not field:
+            raise ValueError(column)
+        else:
+            row[column] = field
+    return row
+
+
 def read_arrivals(path):
-    """Header facts and sink rows of one corner's table."""
-    facts = {"gate": []}
-    sinks = []
-    with open(path) as handle:
-        for line in handle:
+    """Header facts and the sink, gate and slew tables of one corner and mode."""
+    facts = {"clock": {}}
+    tables = {name: [] for name, _ in TABLES.values()}
+    current = None
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise TableError(f"{path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
             if line.startswith("#"):
                 words = line[1:].split()
-                if words[0] == "gate":
-                    facts["gate"].append((words[1], float(words[2]), float(words[3])))
+                if len(words) < 2:
+                    raise TableError(f"{path}:{number}: bad header '{line}'")
+                if words[0] == "clock":
+                    try:
+                        facts["clock"][words[1]] = float(words[2])
+                    except (IndexError, ValueError):
+                        raise TableError(f"{path}:{number}: bad header '{line}'")
                 else:
                     facts[words[0]] = " ".join(words[1:])
                 continue
             fields = line.split("\t")
-            if fields[0] == "pin":
+            if fields[0] in TABLES and tuple(fields) == TABLES[fields[0]][1]:
+                current = TABLES[fields[0]]
                 continue
-            if len(fields) != 7:
-                raise SystemExit(f"clock_report: {path}: bad row '{line}'")
-            pin, kind, branch, x, y, early, late = fields
-            sinks.append({"pin": pin, "kind": kind, "branch": branch, "x": float(x), "y": float(y),
-                          "early": float(early), "late": float(late)})
-    if not sinks:
-        raise SystemExit(f"clock_report: {path} lists no sink")
-    return facts, sinks
+            if current is None:
+                raise TableError(f"{path}:{number}: bad row '{line}', before any table header")
+            name, columns = current
+            try:
+                if len(fields) != len(columns):
+                    raise ValueError("fields")
+                row = parse_row(columns, fields)
+                if name in KINDS and row["kind"] not in KINDS[name]:
+                    raise ValueError("kind")
+                if row["branch"] not in BRANCHES:
+                    raise ValueError("branch")
+            except ValueError:
+                raise TableError(f"{path}:{number}: bad row '{line}'")
+            tables[name].append(row)
+
+    for fact in FACTS:
+        if fact not in facts:
+            raise TableError(f"{path} has no {fact} line")
+    for clock in CLOCKS:
+        if clock not in facts["clock"]:
+            raise TableError(f"{path} has no period of {clock}")
+    for name, _ in TABLES.values():
+        if not tables[name]:
+            raise TableError(f"{path} lists no {name}")
+    for branch in BRANCHES:
+        if not any(sink["branch"] == branch for sink in tables["sinks"]):
+            raise TableError(f"{path} lists no sink of the {branch} branch")
+    roots = {gate["branch"]: gate["gate"] for gate in tables["gates"] if gate["kind"] == "root"}
+    if roots != ROOT_GATES:
+        raise TableError(f"{path}: root gates {sorted(roots.values())} are not the three of the plan")
+    return facts, tables
+
+
+def read_corners(tool, paths):
+    """Every table, or a message naming the first that cannot be read."""
+    try:
+        return [read_arrivals(path) for path in paths]
+    except TableError as error:
+        raise SystemExit(f"{tool}: {error}")
 
 
 # ---------------------------------------------------------------- figures
@@ -61,36 +133,78 @@ def by_branch(sinks):
             for branch, values in groups.items()}
 
 
-def core_skew(sinks):
-    """Spread of the late arrivals of clk at its registers and macro pins, and its two ends."""
-    core = [sink for sink in sinks if sink["branch"] != "ring_clk"]
-    first = min(core, key=lambda sink: sink["late"])
-    last = max(core, key=lambda sink: sink["late"])
-    return last["late"] - first["late"], first, last
+def clock_of(sink):
+    return "ring_clk" if sink["branch"] == "ring_clk" else "clk"
+
+
+def spread(sinks):
+    """Insertion range and skew of late arrivals, macro pins included, and the two ends."""
+    first = min(sinks, key=lambda sink: sink["late"])
+    last = max(sinks, key=lambda sink: sink["late"])
+    return {"skew": last["late"] - first["late"], "first": first, "last": last}
+
+
+def per_clock(sinks):
+    """Spread of each clock and of both together."""
+    figures = {}
+    for clock in CLOCKS:
+        figures[clock] = spread([sink for sink in sinks if clock_of(sink) == clock])
+    figures["both"] = spread(sinks)
+    return figures
+
+
+def judge(corner, sinks, max_insertion, max_skew):
+    """Misses of one table against the insertion and per-clock skew limits."""
+    misses = []
+    late = sorted((sink for sink in sinks if sink["late"] > max_insertion), key=lambda sink: -sink["late"])
+    for sink in late[:10]:
+        misses.append(f"{corner}: insertion {sink['late']:.1f} ps at {sink['pin']} over {max_insertion:.0f}")
+    if len(late) > 10:
+        misses.append(f"{corner}: insertion over {max_insertion:.0f} ps at {len(late) - 10} more sinks")
+    figures = per_clock(sinks)
+    for clock in CLOCKS:
+        if figures[clock]["skew"] > max_skew:
+            misses.append(f"{corner}: {clock} skew {figures[clock]['skew']:.1f} ps over {max_skew:.0f}")
+    return misses
+
+
+def limits(settings):
+    for name in ("clock_max_insertion", "clock_max_skew"):
+        if name not in settings:
+            raise SystemExit(f"clock_report: the configuration sets no {name}")
+    return float(settings["clock_max_insertion"]), float(settings["clock_max_skew"])
+
+
+# ---------------------------------------------------------------- report
 
 
 def main():
     parser = argparse.ArgumentParser(description="Clock tree report from per-corner arrival tables")
     parser.add_argument("--config", required=True, help="flow/config.tcl with the clock limits")
     parser.add_argument("--out", required=True, help="report to write")
-    parser.add_argument("tables", nargs="+", help="arrival tables, one a corner, slow first")
+    parser.add_argument("tables", nargs="+", help="arrival tables of one stage and mode, one a corner, slow first")
     args = parser.parse_args()
 
-    settings = read_config(args.config)
-    max_insertion = float(settings["clock_max_insertion"])
-    max_skew = float(settings["clock_max_skew"])
-    corners = [read_arrivals(path) for path in args.tables]
+    max_insertion, max_skew = limits(read_config(args.config))
+    corners = read_corners("clock_report", args.tables)
     names = [facts["corner"] for facts, _ in corners]
+    facts, first_tables = corners[0]
+    for other, _ in corners[1:]:
+        if (other["stage"], other["mode"]) != (facts["stage"], facts["mode"]):
+            raise SystemExit("clock_report: the tables mix stages or modes")
 
     lines = []
     misses = []
-    facts = corners[0][0]
-    lines.append(f"Clock report of {facts['stage']}, {facts['parasitics']} wires, "
+    lines.append(f"Clock report of {facts['stage']} in {facts['mode']} mode, {facts['parasitics']} wires, "
                  f"late arrivals with derates in ps")
     lines.append("")
     lines.append("Root clock gates (lower left, um)")
-    for name, x, y in facts["gate"]:
-        lines.append(f"  {name:<24} {x:9.3f} {y:9.3f}")
+    for gate in first_tables["gates"]:
+        if gate["kind"] == "root":
+            lines.append(f"  {gate['gate']:<24} {gate['x']:9.3f} {gate['y']:9.3f}  {gate['master']:<20} "
+                         f"fanout {gate['fanout']}")
+    fine = [gate for gate in first_tables["gates"] if gate["kind"] == "fine"]
+    lines.append(f"  and {len(fine)} fine clock gates")
 
     lines.append("")
     lines.append("Insertion by branch")
@@ -98,21 +212,19 @@ def main():
     for corner in names:
         head += "  {:>7} {:>7} {:>7}".format(corner + " min", "mean", "max")
     lines.append(head)
-    tables = [by_branch(sinks) for _, sinks in corners]
+    tables = [by_branch(tables["sinks"]) for _, tables in corners]
     for branch in BRANCHES:
-        if branch not in tables[0]:
-            misses.append(f"branch {branch} has no sink")
-            continue
         row = "  {:<14} {:>6}".format(branch, tables[0][branch][0])
         for table in tables:
-            count, low, mean, high = table.get(branch, (0, 0.0, 0.0, 0.0))
+            count, low, mean, high = table[branch]
             row += "  {:7.1f} {:7.1f} {:7.1f}".format(low, mean, high)
         lines.append(row)
+
 
     lines.append("")
     lines.append("Macro clock pins")
     lines.append("  {:<44} {:<12}".format("pin", "branch") + "".join(f" {corner:>8}" for corner in names))
-    macros = [{sink["pin"]: sink for sink in sinks if sink["kind"] == "macro"} for _, sinks in corners]
+    macros = [{sink["pin"]: sink for sink in tables["sinks"] if sink["kind"] == "macro"} for _, tables in corners]
     for pin in sorted(macros[0]):
         row = "  {:<44} {:<12}".format(pin, macros[0][pin]["branch"])
         for table in macros:
@@ -120,20 +232,22 @@ def main():
         lines.append(row)
 
     lines.append("")
-    lines.append(f"Limits: insertion {max_insertion:.0f} ps at every sink, skew of clk {max_skew:.0f} ps with the macro pins")
-    for (facts, sinks), corner in zip(corners, names):
-        skew, first, last = core_skew(sinks)
-        latest = max(sinks, key=lambda sink: sink["late"])
-        lines.append(f"  {corner}: insertion up to {latest['late']:.1f} ps at {latest['pin']}")
-        lines.append(f"  {corner}: skew {skew:.1f} ps, from {first['pin']} ({first['late']:.1f}) "
-                     f"to {last['pin']} ({last['late']:.1f})")
-        late = sorted((sink for sink in sinks if sink["late"] > max_insertion), key=lambda sink: -sink["late"])
-        for sink in late[:10]:
-            misses.append(f"{corner}: insertion {sink['late']:.1f} ps at {sink['pin']} over {max_insertion:.0f}")
-        if len(late) > 10:
-            misses.append(f"{corner}: insertion over {max_insertion:.0f} ps at {len(late) - 10} more sinks")
-        if skew > max_skew:
-            misses.append(f"{corner}: skew {skew:.1f} ps over {max_skew:.0f}")
+    lines.append(f"Limits: insertion {max_insertion:.0f} ps at every sink, skew {max_skew:.0f} ps "
+                 f"for each clock with the macro pins")
+    for (_, tables), corner in zip(corners, names):
+        sinks = tables["sinks"]
+        figures = per_clock(sinks)
+        for clock in CLOCKS:
+            clock_figures = figures[clock]
+            first, last = clock_figures["first"], clock_figures["last"]
+            lines.append(f"  {corner}: {clock} insertion up to {last['late']:.1f} ps at {last['pin']}")
+            lines.append(f"  {corner}: {clock} skew {clock_figures['skew']:.1f} ps, from {first['pin']} "
+                         f"({first['late']:.1f}) to {last['pin']} ({last['late']:.1f})")
+        lines.append(f"  {corner}: skew of both clocks {figures['both']['skew']:.1f} ps, not judged")
+        worst = max(tables["slews"], key=lambda slew: slew["slew"])
+        lines.append(f"  {corner}: clock slew up to {worst['slew']:.1f} ps at {worst['pin']} "
+                     f"({worst['branch']}), not judged")
+        misses.extend(judge(corner, sinks, max_insertion, max_skew))
 
     lines.append("")
     lines.extend(f"MISS  {miss}" for miss in misses)

@@ -58,6 +58,8 @@ set macro_stand_in     SDFHx1_ASAP7_75t_SL
 set clock_gate_dont_use {ICGx1_* ICGx*_ASAP7_75t_L ICGx*_ASAP7_75t_R}
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_stand_in_reach 4
+set ring_delay_buffer  BUFx4_ASAP7_75t_SL
+set ring_delay_stages_max 24
 
 # ---------------------------------------------------------------- repair
 set setup_margin       10

@@ -138,6 +138,63 @@ foreach entry $macro_clocks {
 }
 detailed_placement
 
+# ---------------------------------------------------------------- ring_clk insertion
+# The 66 ring_clk registers get a tree of their own that is about 170 ps shorter than clk's. Shift
+# mode times the two clocks as related, so hold repair would pad every crossing path by that much,
+# and the SoC could not balance both clock pins to one figure. Buffers of the tree's flavour are
+# therefore put between the ring_clk pin and its tree, one at a time, until the mean arrival at
+# the ring_clk registers is within half a stage of the mean at the clk registers, slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mean_arrival {clock} {
+  set pins [all_registers -clock $clock -clock_pins]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set clk_mean  [mean_arrival clk]
+set ring_mean [mean_arrival ring_clk]
+puts [format "cts: mean arrival clk %.1f ps, ring_clk %.1f ps" $clk_mean $ring_mean]
+
+set delay_master [[ord::get_db] findMaster $ring_delay_buffer]
+set ring_net [[$block findBTerm ring_clk] getNet]
+set tree_inputs [lmap iterm [$ring_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+lassign [[[lindex $tree_inputs 0] getInst] getLocation] delay_x delay_y
+set last_net $ring_net
+set stages 0
+set stage_delay 0.0
+while {$ring_mean + $stage_delay / 2 < $clk_mean} {
+  set name ring_clk_delay_$stages
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  $buffer setLocation $delay_x $delay_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $tree_inputs {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $last_net
+  [$buffer findITerm Y] connect $net
+  set last_net $net
+  incr stages
+
+  estimate_parasitics -placement
+  set mean [mean_arrival ring_clk]
+  set stage_delay [expr {$mean - $ring_mean}]
+  set ring_mean $mean
+  if {$stages > $ring_delay_stages_max} {
+    error "cts: ring_clk still [format %.1f [expr {$clk_mean - $ring_mean}]] ps short after $stages stages"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set ring_mean [mean_arrival ring_clk]
+puts [format "cts: ring_clk through %d delay stages, mean arrival %.1f ps against clk %.1f ps" \
+  $stages $ring_mean $clk_mean]
+
 # ---------------------------------------------------------------- trunk
 # The nets from the clk pin to the root gates form the trunk. They get double width and spacing,
 # and the layers of the trunk where the router takes a per-net choice.

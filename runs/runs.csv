@@ -12,3 +12,4 @@ route_3_clock_gates,whole RTL LANES 3,11_eco,22.6,0.0,8.2,0,0,10526.1,56.2,clock
 signoff_2,whole RTL LANES 3,11_eco,28.0,0.0,6.8,0,0,10499,56.1,SIGNOFF FAIL only on record (pending row left after --record wrote the figures); every other check passed
 route_4_front_gate,whole RTL LANES 3,11_eco,36.8,0.0,11.8,0,0,10578.1,56.4,front root gate and gated register writes; idle cell power 10.5% of full load (was 32.8%); clock report 305.9 ps insertion and 61.8 ps skew at SS
 signoff_3,whole RTL LANES 3,11_eco,44.4,0.0,9.4,0,0,10578.1,56.4,SIGNOFF PASS: 28 passed; own scripts pass (idle cell power 10.5% of full load); RTL frozen at this commit
+route_5_ring_clk,whole RTL LANES 3,11_eco,29.2,0.0,10.1,0,0,10541.1,56.3,ring_clk tree delayed by 8 stages to clk's mean insertion; ring-to-clk hold buffers 282 to 6; skew of both clocks 55.3 ps at SS

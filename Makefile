@@ -23,6 +23,7 @@ help:
 -include scripts/power.mk
 -include scripts/hold.mk
 -include scripts/pictures.mk
+-include scripts/abstract.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -207,9 +207,10 @@ flow-ci: place flow-checks check-floorplan check-floorplan-fault equivalence ear
 VIEWS_DIR := $(BUILD)/views
 VIEW_SDC  := $(VIEWS_DIR)/func_views.sdc
 
-$(VIEW_SDC): $(FUNC_SDC)
+# Exceptions that only a timing view needs are added here, so that block sign-off keeps its own.
+$(VIEW_SDC): $(FUNC_SDC) constraints/views.sdc
 	@mkdir -p $(VIEWS_DIR)
-	@grep -v "^set_driving_cell" $< > $@
+	@{ grep -v "^set_driving_cell" $<; cat constraints/views.sdc; } > $@
 
 $(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/reports/$(FINAL_STAGE)_summary.txt flow/views.tcl $(VIEW_SDC)
 	$(call run,views_slow,flow/views.tcl,VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) MODE_SDC=$(VIEW_SDC))
@@ -217,23 +218,36 @@ $(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/repo
 $(VIEWS_DIR)/$(DESIGN)_fast.lib: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/reports/$(FINAL_STAGE)_summary.txt flow/views.tcl $(VIEW_SDC)
 	$(call run,views_fast,flow/views.tcl,VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) MODE_SDC=$(VIEW_SDC))
 
+# The list of views gives each file's size and checksum, so that a hand-off can be matched to the
+# database that it was written from.
 .PHONY: views
 views: $(GDS) $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
 	@cp $(GDS) $(FLOW_DIR)/$(FINAL_STAGE).spef $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+	@cd $(VIEWS_DIR) && for view in $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+	  $(DESIGN).v $(FINAL_STAGE).spef func.sdc shift.sdc func_views.sdc; do \
+	  test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	  printf '%-24s %12d  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -c1-16); \
+	done > views.txt
+	@cat $(VIEWS_DIR)/views.txt
 
 # ---------------------------------------------------------------- sign-off
 # Every result is rebuilt where its inputs changed, then the whole sign-off and the project's own
-# checks run, the latter on the routed design, its netlist and its extracted wires. One whole run
-# takes about 36 GB at ASAP7, so it runs on few cores and never beside another.
+# checks run, the latter on the routed design, its netlist and its extracted wires. The hand-off
+# views, the clock report and the abstract check follow from the same database. One whole run
+# takes about 36 GB at ASAP7, so it runs on few cores and never beside another. SIGNOFF_ARGS takes
+# --record or --release.
 SIGNOFF_JOBS    ?= 4
-SIGNOFF_SCRIPTS ?= clock-report clock-report-fault check-floorplan check-floorplan-fault own-checks own-faults
-SIGNOFF_LAYOUT  := OWN_DEF=$(FINAL_DEF) OWN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v OWN_SPEF=$(FLOW_DIR)/$(FINAL_STAGE).spef
+SIGNOFF_ARGS    ?=
+SIGNOFF_SCRIPTS ?= clock-report clock-report-fault check-floorplan check-floorplan-fault own-checks own-faults \
+                   soc-feed-points-check soc-feed-points-fault hold-branches hold-branches-fault \
+                   clock-document clock-document-fault views abstract-check abstract-check-fault pictures
+SIGNOFF_LAYOUT  := OWN_DEF=$(FINAL_DEF) OWN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v OWN_SPEF=$(FLOW_DIR)/$(FINAL_STAGE).spef \
+                   CLOCK_HOLD_FRAGMENT=$(BUILD)/handoff/hold_branches.rst
 
 .PHONY: signoff
 signoff: $(GDS) route
 	@status=0; \
-	 signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	 signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	 for script in $(SIGNOFF_SCRIPTS); do \
 	   echo "== $$script"; \
 	   $(MAKE) --no-print-directory $$script $(SIGNOFF_LAYOUT) || { echo "$$script: fail"; status=1; }; \

@@ -81,3 +81,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_strip45_samples_per_kcycle"
 min = 1420
+
+# Outline at RTL freeze: 52% starting utilization, 1.5:1, from the frozen netlist
+# (8,710 um2 of cells, 217 um2 of taps, 12,887 um2 of macros; die 255.15 x 171.45 um)
+[[goal]]
+figure = "die_area_um2"
+max = 43750

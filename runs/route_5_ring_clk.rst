@@ -7,7 +7,7 @@ Route 5: ring_clk tree matched to the insertion of clk
 ======================================================
 
 The ring_clk tree of the signed-off block (``signoff_3.rst``) reached its 66
-registers about 170 ps before the clk tree reached its own. Shift mode times
+sinks about 170 ps before the clk tree reached its own. Shift mode times
 the two clocks as related, so hold repair padded the register crossing, and
 the SoC could not balance both clock pins to one figure. This run routed the
 block after the tree step was changed (``make route gds THREADS=8`` at commit
@@ -20,7 +20,7 @@ that of ``signoff_3``.
 --------
 
 The tree builder gives each clock the shortest tree that meets its skew, so
-the 66 ring_clk registers got four levels and about 100 ps at SS, against
+the 66 ring_clk sinks got four levels and about 100 ps at SS, against
 about 280 ps for the 14,552 sinks of clk. With ``ring_clk`` 160 to 200 ps
 early, every ring-to-clk path of the crossing needed that much data delay at
 FF in shift mode. The worst path at FF before the change:

@@ -33,7 +33,7 @@ set strap_m5_pitch     5.4
 set strap_m6_width     0.288
 set strap_m6_pitch     5.4
 set strap_m7_width     0.544
-set strap_m7_pitch     10.8
+set strap_m7_pitch     5.4
 set macro_strap_pitch  2.16
 set v6_cut_pitch       0.078
 

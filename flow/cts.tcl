@@ -139,7 +139,7 @@ foreach entry $macro_clocks {
 detailed_placement
 
 # ---------------------------------------------------------------- ring_clk insertion
-# The 66 ring_clk registers get a tree of their own that is about 170 ps shorter than clk's. Shift
+# The 66 ring_clk sinks get a tree of their own that is about 170 ps shorter than clk's. Shift
 # mode times the two clocks as related, so hold repair would pad every crossing path by that much,
 # and the SoC could not balance both clock pins to one figure. Buffers of the tree's flavour are
 # therefore put between the ring_clk pin and its tree, one at a time, until the mean arrival at

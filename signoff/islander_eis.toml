@@ -2,7 +2,7 @@
 # islander_eis.toml : sign-off configuration of the Islander-EIS block
 # ===========================================================================
 
-include = "signoff/islander_eis.limits.toml"
+include = ["signoff/islander_eis.limits.toml", "signoff/islander_eis.soc_grid.toml"]
 design  = "design.json"
 
 [files]

@@ -7,6 +7,10 @@ DESIGN       := islander_eis
 BUILD        := build
 THREADS      ?= 4
 
+# The commit that a generated report names. Files that the reports themselves write (runs/, doc/
+# and the README) do not make the source tree dirty.
+SOURCE_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!runs' ':!doc' ':!README.rst' || echo -dirty)
+
 .PHONY: all help
 all: place
 

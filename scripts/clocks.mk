@@ -22,7 +22,7 @@ CLOCK_DOCUMENT       = python3 scripts/clock_document.py --config flow/config.tc
 
 .PHONY: clock-document clock-document-fault
 clock-document: $(CLOCK_TABLES) $(CLOCK_HOLD_FRAGMENT)
-	@$(CLOCK_DOCUMENT) --commit "$$(git describe --always --dirty)" --out $(CLOCK_DOCUMENT_RST) \
+	@$(CLOCK_DOCUMENT) --commit "$(SOURCE_COMMIT)" --out $(CLOCK_DOCUMENT_RST) \
 	  $(if $(CLOCK_HOLD_FRAGMENT),--hold $(CLOCK_HOLD_FRAGMENT)) $(CLOCK_TABLES)
 
 # ---------------------------------------------------------------- fault cases

@@ -40,7 +40,7 @@ $(HANDOFF_DIR)/hold_shift_fast.tsv: $(HOLD_INPUTS) $(SHIFT_SDC)
 hold-branches: $(HOLD_FRAGMENT)
 
 $(HOLD_FRAGMENT): $(HOLD_TABLES) scripts/hold_branches.py FORCE
-	@$(HOLD_REPORT) --commit "$$(git describe --always --dirty)" --out $@ $(HOLD_TABLES)
+	@$(HOLD_REPORT) --commit "$(SOURCE_COMMIT)" --out $@ $(HOLD_TABLES)
 
 # ---------------------------------------------------------------- fault case
 # One hold slack of the func table at FF made negative must stop the section with its MISS line.

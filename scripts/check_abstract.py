@@ -25,6 +25,13 @@ TOOL = "check-abstract"
 REPORT_DIGITS = 4
 READINGS = 5
 SUM_ROUNDING = 1e-3
+
+# The timer and the view's writer keep times in single precision, whose step grows with the
+# time itself: about 1e-3 ps near the 10 ns of ring_clk. Each figure is taken as good to one step
+# for each of eight operations at the largest time on its path, and never better than
+# SUM_ROUNDING.
+FLOAT_STEPS = 8
+FLOAT_EPSILON = 2.0 ** -24
 BUDGET_SHARE = 0.1
 
 # Ports the view leaves out, as constraints/views.sdc cuts them
@@ -695,6 +702,8 @@ def block_arcs(facts, sections):
                     check = side
             except ParseError as error:
                 raise ParseError(f"{kind} {port} {edge} {side}: {error}")
+            times = [row["Time"] for row, _ in path["rows"] + path["required"] if "Time" in row]
+            figure["magnitude"] = max(abs(time) for time in times) if times else 0.0
             key = (port, figure["clock"], check, edge)
             if key not in arcs or worse(figure, arcs[key], check):
                 arcs[key] = figure
@@ -842,7 +851,8 @@ def compare(view, block, derates):
         # block's cell derates, which the top must also apply to the instance.
         scale = {"max": derates["late"], "min": derates["early"]}.get(check, 1.0)
         value, bound = value * scale, bound * scale
-        tolerance = table["rounding"] * scale + READINGS * 0.5 * 10.0 ** -REPORT_DIGITS + SUM_ROUNDING + bound
+        arithmetic = max(SUM_ROUNDING, FLOAT_STEPS * FLOAT_EPSILON * figure["magnitude"])
+        tolerance = table["rounding"] * scale + READINGS * 0.5 * 10.0 ** -REPORT_DIGITS + arithmetic + bound
         difference = value - figure["value"]
         rows.append({"key": key, "view": value, "block": figure["value"], "difference": difference,
                      "pessimism": -difference if check == "min" else difference,
@@ -910,7 +920,7 @@ def main():
         widest = max(rows, key=lambda row: row["bound"])
         rounding = max(row["tolerance"] - row["bound"] for row in rows)
         port, _, check, edge = widest["key"]
-        lines.append(f"Optimistic tolerance: {rounding:.4f} ps of rounding, and the interpolation bound of each "
+        lines.append(f"Optimistic tolerance: up to {rounding:.4f} ps of rounding and arithmetic, and the interpolation bound of each "
                      f"arc, up to {widest['bound']:.3f} ps ({check} {edge} of {port})")
     lines.append(f"Pessimistic budget: {budget:.3f} ps, a tenth of the block's smallest port slack of "
                  f"{slack:.2f} ps ({slack_at})")

@@ -17,7 +17,11 @@ plan followed with four further cases (R2-1 to R2-4). The third review
 and coordinate generator behind a front root gate, made because the routed
 block's idle standard-cell power was 32.8% of full load against 15%. Two
 reviewers took it, each with the requirements, the specification, the
-interface and the proposed change. No requirement was eased. Each finding below gives its failing case, its severity, the fix now in
+interface and the proposed change. No requirement was eased. The signed-off
+block was then read as chip integration reads a block before accepting it,
+and the cases that would weaken what integration relies on are R4-1 to R4-7.
+They were fixed in the flow, the sign-off configuration and the documents,
+with the RTL frozen. Each finding below gives its failing case, its severity, the fix now in
 the specification or the reason for none, and the bench run, model or layout
 run that covers it. Run names are the testbench's plusargs.
 
@@ -248,3 +252,68 @@ The findings and their cover are listed below.
      - minor
      - Wording corrected (specification 8).
      - None needed.
+   * - R4-1
+     - IR drop was judged with the supplies fed over the whole length of every
+       M7 strap. The SoC grid reaches the block only through V7 arrays where
+       its M8 straps cross the M7 straps, and at a 20 um grid in the worst
+       phase the tag SRAMs at the north end of the straps dropped 3.41% on
+       VDD.
+     - serious
+     - The assumed SoC grid is stated (specification 12.5, integration notes
+       4.1) and its crossings are sign-off's feed points, generated from the
+       routed DEF. The M7 straps now stand 5.4 um apart for each net.
+       Both rails stay within 3% up to a 30 um grid at any phase.
+     - ``runs/power_1_soc_grid.rst``, ``runs/signoff_4.rst``;
+       ``make soc-feed-points-check``.
+   * - R4-2
+     - The ring_clk tree was about 170 ps shorter than clk's, so shift mode
+       padded the ring-to-clk crossing with 282 hold buffers, and the two
+       clock pins could not be balanced to one figure.
+     - moderate
+     - The tree step delays ring_clk at its pin by buffers of the tree's
+       flavour to clk's mean insertion (specification 8). The clock report
+       gives ring_clk's insertion and skew.
+     - ``runs/route_5_ring_clk.rst``; clock report.
+   * - R4-3
+     - The README's picture showed only the clock tree over macro outlines,
+       so unit regions and the select band could not be judged.
+     - minor
+     - ``make pictures`` draws the routed layout with cells coloured by unit
+       and a legend, and the clock tree picture goes with the clock report.
+     - ``make pictures``, ``make pictures-fault``.
+   * - R4-4
+     - ``make signoff`` did not build the hand-off views, so nothing tied
+       them to the signed-off database.
+     - moderate
+     - ``make signoff`` ends with the views and a list of their sizes and
+       checksums, from the same routed database.
+     - ``runs/release_1_0.rst``.
+   * - R4-5
+     - The clock report was a table under ``build/``, quoted only by its
+       summary.
+     - moderate
+     - The release run writes ``runs/clock_report.rst`` by
+       ``make clock-document``: root and fine gates, insertion per branch
+       and per SRAM clock pin, skew per clock, slew, at SS and FF in both
+       modes.
+     - ``make clock-document``, ``make clock-document-fault``.
+   * - R4-6
+     - The hold risk named by the requirements, short macro-to-flop paths
+       across the gated and ungated branches, was shown once in a run
+       record and not reported.
+     - serious
+     - The clock report has a section on hold across branches: for each
+       SRAM group and each pair of branches, the worst hold slack with its
+       launch and capture branch, skew and hold buffers, at SS and FF in
+       both modes.
+     - ``make hold-branches``, ``make hold-branches-fault``.
+   * - R4-7
+     - The timing views were not compared with the block. Their writer
+       turned the max delay bounds of ``rst_n`` and ``ring_rst_n`` into
+       setup arcs that credit the clock latency, optimistic by 208 ps at SS.
+     - moderate
+     - The views leave out those pins and ``scan_in[2]``
+       (``constraints/views.sdc``). ``make abstract-check`` compares every
+       port's setup and hold requirement and clock-to-output delay with the
+       block at both corners, within the tolerance of specification 12.6.
+     - ``make abstract-check``, ``make abstract-check-fault``.

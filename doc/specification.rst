@@ -431,6 +431,16 @@ leaf wire                                   10
 total                                       300
 ==========================================  =====
 
+``ring_clk`` reaches only the 65 flops of the ring node and its reset
+synchronizer, and the lockup latch of scan chain 2, so its own tree is about
+100 ps deep at SS. The tree
+step delays it at the pin by a chain of buffers of the tree's flavour until
+the mean arrival at its registers is within half a stage of the mean arrival
+at the clk registers, at SS on the placed design. Both clock pins then take
+one insertion figure at SS and at FF, so the SoC can balance them alike, and
+shift mode, which times the two clocks as related, needs no hold padding on
+the register crossing for a difference of trees.
+
 9 Reset
 =======
 
@@ -681,8 +691,64 @@ M7, and M1 carries the cells' own pins. M8 and M9 stay free for the SoC grid.
 ---------------
 
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7
-straps at 10.8 um, which carry the block's supply pins. Every macro is reached
-by M5 straps at a 2.16 um pitch over its M4 supply pins. Vias between M6 and
-M7 use a cut pitch of 78 nm to keep the V6 spacing rule. Static IR drop must
-stay within 3% on each rail, with 3 mW for each 256x64 macro and 0.8 mW for
-each tag SRAM.
+straps 0.544 um wide (the widest that M7 allows) at 5.4 um for each net,
+which run the height of the core and carry the block's supply pins. Every
+macro is reached by M5 straps at a 2.16 um pitch over its M4 supply pins. Vias
+between M6 and M7 use a cut pitch of 78 nm to keep the V6 spacing rule. Static
+IR drop must stay within 3% on each rail, with 3 mW for each 256x64 macro and
+0.8 mW for each tag SRAM.
+
+The block is fed only where the SoC grid crosses its M7 pins. The SoC grid is
+assumed to carry horizontal M8 straps 1.6 um wide, 20 um apart within each
+net, with the VSS straps midway between the VDD straps, and a V7 array at
+every crossing of an M8 strap with an M7 strap of the same net. Sign-off feeds
+each net at the centre of every such crossing (``signoff/islander_eis.soc_grid.toml``,
+written by ``make soc-feed-points`` from the routed DEF). A strap that only
+clips the end of an M7 strap feeds nothing.
+
+The four tag SRAMs stand at the north end of the M7 straps and draw about
+2.1 mW each on 5.5 by 11.2 um, so the worst drop lies under them, and it grows
+with the distance from the north end of the M7 straps (169.3 um above the
+south edge) to the last crossing of a net. The phase of the SoC grid is
+therefore not assumed. Sign-off takes the worst phase for VDD, the more
+sensitive rail, with the last VDD crossing a whole pitch below that end
+(first VDD strap at 8.51 um). The drop at each pitch, worst phase, is given
+below (``runs/power_1_soc_grid.rst``).
+
+==============  ================  ================
+same-net pitch  VDD, VDD worst    VSS, VSS worst
+==============  ================  ================
+20 um           2.22%             not run
+26 um           2.70%             not run
+30 um           2.99%             2.56%
+==============  ================  ================
+
+The widest same-net pitch that keeps both rails within 3% at any phase is
+30 um. The drop of the SoC grid itself adds to these figures.
+
+12.6 Timing views
+-----------------
+
+The hand-off timing views are written at SS and at FF, each corner in a
+session of its own, from the functional constraints without their driving
+cell and with the exceptions of ``constraints/views.sdc``. A view cannot hold
+a delay bound that ignores clock latency, so ``rst_n`` and ``ring_rst_n``,
+which the block bounds to their synchronizers, and ``scan_in[2]``, whose chain
+starts in the ring_clk segment, are cut from the views. The setup and hold
+values of a view include the block's derates, and its delays include none, so
+the top derates the block instance by 0.95 and 1.05 on cell delays as it does
+its own cells.
+
+Every port's setup and hold requirement and clock-to-output delay in a view
+must agree with the block's own timing on the same database and constraints.
+A view that is optimistic (a smaller requirement or later delay than the
+block) may differ only by the view's rounding to 0.005 ps, the block report's
+rounding (five readings of 0.00005 ps), single-precision arithmetic (eight
+steps at the largest time on the path, at least 0.001 ps) and the error of
+linear interpolation in the load axis of the arc's table. Setup and hold
+arcs, and the clock slew axis of delay arcs, are read at an exact index,
+since the views' constraints leave the ports undriven. A pessimistic
+difference costs the top exactly that much slack on paths through the port
+and hides no violation. It is allowed up to a tenth of the block's smallest
+port slack at the corner, so that a top that meets the port budgets keeps nine
+tenths of the margin that the block leaves at its tightest port.

@@ -55,8 +55,8 @@ TOP_GLUE = re.compile(r"^_\d+_(_\d+)?$")
 
 # Names that the layout flow gives to the cells that it adds
 ADDED = re.compile(r"^((hold|rebuffer|remap|split|input|output|load_slew)\d+|scan_lockup_\d+"
-                   r"|macro_clock_\d+|clkbuf_\S+|clkload\d+)$")
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|macro_clock_)")
+                   r"|macro_clock_\d+|ring_clk_delay_\d+|clkbuf_\S+|clkload\d+)$")
+CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|macro_clock_|ring_clk_delay_)")
 
 NOT_DRAWN = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 ROUTING   = ("ROUTED", "FIXED", "COVER", "NOSHIELD")

@@ -283,10 +283,11 @@ def write(args, scenes):
     gaps = []
     for corner, label in CORNERS:
         sinks_here = scenes[("func", corner)][1]["sinks"]
-        gaps.append(f"{mean_insertion(sinks_here, 'clk') - mean_insertion(sinks_here, 'ring_clk'):.1f} ps at {label}")
+        gap = mean_insertion(sinks_here, 'ring_clk') - mean_insertion(sinks_here, 'clk')
+        gaps.append(f"{abs(gap):.1f} ps {'later' if gap > 0 else 'earlier'} at {label}")
     clk_ends = spreads[("func", "slow")]["clk"]
-    document.paragraph(f"The ring_clk tree is shorter than the clk tree by {' and '.join(gaps)} in mean "
-                       f"insertion, in func mode. The skew of both clocks together is given for reference "
+    document.paragraph(f"The mean insertion of ring_clk lies {' and '.join(gaps)} than that of clk, "
+                       f"in func mode. The skew of both clocks together is given for reference "
                        f"and is not judged. At SS in func mode the earliest clk sink is "
                        f"{literal(clk_ends['first']['pin'])} and the latest "
                        f"{literal(clk_ends['last']['pin'])}.")

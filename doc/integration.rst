@@ -6,37 +6,87 @@
 Islander-EIS integration notes
 ==============================
 
-1 Placement in the SoC
-======================
+The block is the horizon-leveling image stabilizer of the action-camera SoC,
+one flat hard macro in ASAP7 with its own clock tree, power grid up to M7 and
+scan chains. These notes give what chip integration needs to place, supply,
+clock and time it. Figures name the run that made them. The runs are in
+``runs/``, and unless stated otherwise the figures come from the fourth whole
+sign-off (``runs/signoff_4.rst``).
 
-The block is a 1.5:1 rectangle, long side east to west, in the slot between the
-ISP and the video encoder. Both AXI4 masters leave on the north edge towards
-the memory network, the read master on the west half and the write master on
-the east half. The clock, resets, IMU stream, register ring and scan ports are
-on the west edge. Signals use M1 to M7. M8 and M9 are left free for the SoC
-power grid, and the block's supply pins are its M7 straps.
+1 Outline and pins
+==================
+
+The outline below is taken from the abstract LEF of that run.
+
+==========================  ==================================================
+item                        value
+==========================  ==================================================
+die                         255.15 x 171.45 um (43,745 um2), long side east-west
+core                        2.16 um inside the die on every side
+orientation                 R0, AXI4 ports to the north
+routing inside the block    M1 to M7, no blockage above M7
+supply pins                 VDD and VSS, vertical M7 straps over the core
+slot                        between the ISP and the video encoder
+==========================  ==================================================
+
+The signal pins are listed below by edge and layer.
+
+=======  =====  ====  ========================================================
+edge     layer  pins  ports
+=======  =====  ====  ========================================================
+north    M5     408   ``rd_axi_*`` on the west half, ``wr_axi_*`` on the east
+                      half; the unread ``rd_axi_rid``, ``rd_axi_rlast`` and
+                      ``wr_axi_bid`` at the two corners
+west     M4     169   ``clk`` at mid-height, ``ring_clk``, ``rst_n``,
+                      ``ring_rst_n``, ``imu_*``, ``ring_in_*``,
+                      ``ring_out_*``, ``scan_en``, ``scan_in[7:0]``,
+                      ``scan_out[7:0]``
+=======  =====  ====  ========================================================
 
 2 Clocks
 ========
 
-``clk`` is the core clock at 1.06 GHz. The SoC clock tree balances to the
-block's insertion delay, which is at most 350 ps from the ``clk`` pin to every
-flop and SRAM clock pin at SS. ``ring_clk`` runs at 100 MHz and has no phase
-relation to ``clk``. In scan shift both clocks run at 100 MHz with ``scan_en``
-high.
+``clk`` is the core clock at 1.06 GHz (943 ps). ``ring_clk`` runs at 100 MHz
+and has no phase relation to ``clk`` in functional mode. In scan shift both
+clocks run at 100 MHz from one source with ``scan_en`` high, and are timed as
+related.
 
-With no pass in flight, three root clock gates stop the prefetcher, coordinate
-generator, tile cache, lanes and packer. The roll estimator, IMU ingress,
-registers and the clk side of the ring crossing stay clocked, so the roll
-follows the IMU between passes, and ``clk`` must keep running for that.
+The ``ring_clk`` tree is delayed at its pin to the mean insertion of the
+``clk`` tree (``runs/route_5_ring_clk.rst``), so both pins take one insertion
+figure and the SoC tree can balance them alike. The insertion from each pin
+to its flops and SRAM clock pins is given below, with the on-chip variation
+derates of the constraints, on extracted wires
+(``runs/clock_report.rst``).
+
+============  ======  =====================  =====================
+clock         sinks   SS min / mean / max    FF min / mean / max
+============  ======  =====================  =====================
+``clk``       14,552  234.4 / 250.8 / 289.1  151.9 / 165.6 / 196.4
+``ring_clk``      66  247.7 / 257.2 / 260.6  162.9 / 164.8 / 166.7
+============  ======  =====================  =====================
+
+The figures are in ps and equal in both modes. The 22 SRAM clock pins are on
+``clk`` and lie between 257 and 289 ps at SS. Both pins can be balanced to
+the same figure, 251 ps at SS and 166 ps at FF being the means of ``clk``.
+
+The budget is 350 ps at SS to every flop and SRAM clock pin, and 80 ps of skew
+with the macro pins. With no pass in flight, three root clock gates stop the
+prefetcher, coordinate generator, tile cache, lanes and packer. The roll
+estimator, IMU ingress, registers and the clk side of the ring crossing stay
+clocked, so the roll follows the IMU between passes, and ``clk`` must keep
+running for that.
 
 3 Resets
 ========
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each
 is synchronized inside the block, so the clock of its domain must run while it
-is low for at least three cycles of that clock.
+is low for at least three cycles of that clock. The top must not time them
+against a clock. The block bounds each pin to its first synchronizer stage at
+943 ps itself.
 
+After ``rst_n`` rises, the block sweeps its tag SRAMs before it accepts a
+pass, and the ring node refuses register accesses until the sweep has ended.
 An AXI master cannot withdraw a transaction that the interconnect has
 accepted. Software sets ``CONTROL.ABORT`` and waits for ``STATUS.IDLE`` before
 it resets ``clk`` alone. Where that is not possible, for example on a watchdog
@@ -48,7 +98,65 @@ A reset of ``ring_clk`` alone keeps the clk registers. An access that was under
 way when the ring reset came may have taken effect without an answer, so
 software reads back what it wrote.
 
-4 Software sequence
+4 Power
+=======
+
+4.1 SoC grid
+------------
+
+The block takes its supplies only at its M7 pins, vertical straps 0.544 um
+wide that run the height of the core, one VDD and one VSS strap every 5.4 um.
+It assumes the SoC grid below, and sign-off judges its static IR drop with the
+supplies fed at the crossings of that grid (specification 12.5,
+``runs/power_1_soc_grid.rst``).
+
+==========================  ==================================================
+item                        assumed
+==========================  ==================================================
+M8 straps                   horizontal, 1.6 um wide, VDD and VSS alternating
+same-net pitch              20 um (VSS straps midway between VDD straps)
+phase                       any; sign-off takes the worst phase for VDD
+connection                  a V7 array at every crossing of an M8 strap with
+                            an M7 strap of the same net
+M9                          above M8, not used by the block
+==========================  ==================================================
+
+With that grid the block drops at most 2.22% on VDD and 0.70% on VSS
+(``runs/signoff_4.rst``, worst phase for VDD). The four tag SRAMs at the north
+edge set the worst point, and the drop there grows with the distance from the
+north end of the M7 straps (169.3 um above the south edge) to the last crossing
+of a net. The widest same-net M8 pitch that keeps both rails within 3% at any
+phase is 30 um (2.99% on VDD and 2.56% on VSS, each at its worst phase). A
+strap that only clips the end of an M7 strap feeds nothing. The drop of the SoC
+grid itself, its M8 and M9 straps and its V7 arrays, is not in these figures
+and adds to them, so the SoC must budget its own share of the supply drop on
+top of the block's.
+
+4.2 Power figures
+-----------------
+
+Power is given below at TT for the testbench's workload, from the project's
+idle-power check on the routed netlist with extracted wires
+(``runs/signoff_4.rst``). The load window is the 45 degree strip in flight
+(2,889 to 9,505 ns), and the idle window the 6,000 cycles after it
+(9,698 to 15,362 ns), with no frame in flight and the IMU streaming at one
+beat every 64 cycles, the fastest that the interface allows.
+
+=====================================  ==========  ==========
+item                                   full load   idle
+=====================================  ==========  ==========
+standard cells                         18.48 mW    1.97 mW
+fakerams, by their typical views       65.31 mW    2.84 mW
+idle share of standard-cell power                  10.7%
+=====================================  ==========  ==========
+
+For IR analysis the specification takes 3 mW for each of the eighteen 256x64
+macros and 0.8 mW for each tag SRAM (57.2 mW in all), added to the fakerams'
+own figures. The sign-off command's power over the whole workload, with those
+estimates, is 95.3 mW at TT. Both macro figures are estimates, since the
+fakerams are not real memories.
+
+5 Software sequence
 ===================
 
 For each plane, software waits for ``STATUS.IDLE``, writes the pass registers,
@@ -57,8 +165,95 @@ The filter registers (``ALPHA``, ``GYRO_K``, ``RATE_K`` and
 ``HIST_DECIMATION``) act at once. ``FRAME_T0`` and ``ROW_TIME`` give the sensor
 timing of the frame and are read at START with the other pass registers.
 
-5 Test
+6 Test
 ======
 
-All flops are on eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
-``scan_en`` also holds every clock gate open.
+Every flop is on one of eight scan chains from ``scan_in[7:0]`` to
+``scan_out[7:0]``, stitched by location after placement. Shift runs at
+100 MHz. ``scan_en`` selects the scan inputs and holds every clock gate open
+through its test enable. Chain 2 starts with the 65 ``ring_clk`` flops and
+passes a lockup latch (``scan_lockup_2``, transparent while ``ring_clk`` is
+low) into its ``clk`` segment, so the tester must drive both clocks from one
+source in shift. The chains are listed below (``build/flow/reports/scan_chains.txt``
+of that run).
+
+=====  ==================  =====================================
+chain  flops               segments
+=====  ==================  =====================================
+0      1,824               clk
+1      1,824               clk
+2      1,824 and a latch   65 ring_clk, lockup latch, 1,759 clk
+3      1,824               clk
+4      1,824               clk
+5      1,825               clk
+6      1,825               clk
+7      1,825               clk
+=====  ==================  =====================================
+
+The scan cells have only an inverting output, so a chain inverts at every
+other flop. The project's scan shift simulation flushes a pattern through all
+eight chains of the routed netlist (``make scan-shift``).
+
+7 Hand-off views
+================
+
+``make signoff`` ends by writing the views below from the signed-off database
+into ``build/views``, with ``views.txt`` giving each file's size and checksum.
+
+==========================  ===========  ==================================
+file                        corner       contents
+==========================  ===========  ==================================
+``islander_eis.gds``        none         layout, cells merged, fakerams as
+                                         empty cells
+``islander_eis.lef``        none         abstract: outline, pins, M1 to M7
+                                         obstructions
+``islander_eis_slow.lib``   SS           timing view, functional mode
+``islander_eis_fast.lib``   FF           timing view, functional mode
+``islander_eis.v``          none         routed netlist without taps and fill
+``11_eco.spef``             one          extracted wires, the kit's rules
+``func.sdc``                none         functional constraints
+``shift.sdc``               none         scan shift constraints
+``func_views.sdc``          none         the constraints the views were
+                                         written from
+==========================  ===========  ==================================
+
+The timing views describe functional mode only. They were written from
+``func.sdc`` without its driving cell and with the exceptions of
+``constraints/views.sdc``, and hold no shift-mode timing, so scan shift is
+timed at the top from the netlist, the extracted wires and ``shift.sdc``. The
+views leave out ``rst_n`` and ``ring_rst_n``, because these are asynchronous
+at the pins and synchronized inside the block, and ``scan_in[2]``, whose chain
+starts in the ring_clk segment and which carries no data while ``scan_en`` is
+0. The unread inputs (``rd_axi_rid``, ``rd_axi_rlast``,
+``rd_axi_rdata[127:120]``, ``wr_axi_bid``), ``scan_en`` and the constant
+outputs have no arcs either. The clk and ring_clk crossings inside the block
+are bounded there by one core period and do not appear in the views.
+
+The views' setup and hold values include the block's derates, and their
+delays include none, so the top must derate the block instance like any other
+cell, by 0.95 early and 1.05 late on cell delays, and must not derate its
+checks. ``make abstract-check`` compares every arc with the block's own timing
+on the same database (specification 12.6). In that run the views were
+at most 0.81 ps pessimistic and 0.0076 ps optimistic. The SRAM models
+exist only at the typical corner and are derated by 10% inside the block, so
+every figure through an SRAM (for example the setup of ``wr_axi_wready``,
+which ends at an output buffer's enable) is an estimate at both corners.
+
+8 Assumptions and estimates
+===========================
+
+The following figures rest on estimates or assumptions rather than on the
+block alone:
+
+* Every SRAM is a fakeram with a timing view at the typical corner only, which
+  the constraints derate by 10% at SS and FF. Setup and hold through an SRAM,
+  its clock pin insertion and the timing views' arcs through one are
+  estimates.
+* Static IR drop takes 3 mW for each 256x64 macro and 0.8 mW for each tag
+  SRAM, and assumes the SoC grid of section 4.1. The drop of the SoC grid
+  itself adds to the block's.
+* Power figures are at TT with the workload of the testbench, whose idle
+  window streams the IMU at the fastest rate that the interface allows, so the
+  idle figure is a worst case.
+* The design rule deck on ASAP7 runs on a share of the die's windows, as the
+  sign-off command draws them, and LVS traces metal and vias to the cell pins.

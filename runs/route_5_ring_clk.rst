@@ -72,7 +72,7 @@ skew of both clocks at SS / FF (ps)            214.5 / 137.5   55.3 / 31.5
 Hold buffers on ring-to-clk paths (shift)      282             6
 Hold buffers on clk-to-ring paths (shift)      0               55
 Hold buffers in all                            4,791 (3.72%)   4,604 (3.54%)
-Worst ring-to-clk hold at FF, shift (ps)       20.1, 6 buffers 20.9, none
+Worst ring-to-clk hold at FF, shift (ps)       20.1 (6 bufs)   20.9 (none)
 Crossing max delay slack, ring to clk (ps)     507.7           747.7
 Crossing max delay slack, clk to ring (ps)     747.2           684.8
 Setup WNS at SS, func (ps)                     36.8            29.2

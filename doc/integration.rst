@@ -10,8 +10,8 @@ The block is the horizon-leveling image stabilizer of the action-camera SoC,
 one flat hard macro in ASAP7 with its own clock tree, power grid up to M7 and
 scan chains. These notes give what chip integration needs to place, supply,
 clock and time it. Figures name the run that made them. The runs are in
-``runs/``, and unless stated otherwise the figures come from the fourth whole
-sign-off (``runs/signoff_4.rst``).
+``runs/``, and unless stated otherwise the figures come from the release run
+of release 1.0 (``runs/release_1_0.rst``).
 
 1 Outline and pins
 ==================
@@ -122,22 +122,22 @@ M9                          above M8, not used by the block
 ==========================  ==================================================
 
 With that grid the block drops at most 2.22% on VDD and 0.70% on VSS
-(``runs/signoff_4.rst``, worst phase for VDD). The four tag SRAMs at the north
-edge set the worst point, and the drop there grows with the distance from the
-north end of the M7 straps (169.3 um above the south edge) to the last crossing
-of a net. The widest same-net M8 pitch that keeps both rails within 3% at any
-phase is 30 um (2.99% on VDD and 2.56% on VSS, each at its worst phase). A
-strap that only clips the end of an M7 strap feeds nothing. The drop of the SoC
-grid itself, its M8 and M9 straps and its V7 arrays, is not in these figures
-and adds to them, so the SoC must budget its own share of the supply drop on
-top of the block's.
+(``runs/release_1_0.rst``, worst phase for VDD). The four tag SRAMs at the
+north edge set the worst point, and the drop there grows with the distance from
+the north end of the M7 straps (169.3 um above the south edge) to the last
+crossing of a net. The widest same-net M8 pitch that keeps both rails within 3%
+at any phase is 30 um (2.99% on VDD and 2.56% on VSS, each at its worst phase).
+A strap that only clips the end of an M7 strap feeds nothing. The drop of the
+SoC grid itself, its M8 and M9 straps and its V7 arrays, is not in these
+figures and adds to them, so the SoC must budget its own share of the supply
+drop on top of the block's.
 
 4.2 Power figures
 -----------------
 
 Power is given below at TT for the testbench's workload, from the project's
 idle-power check on the routed netlist with extracted wires
-(``runs/signoff_4.rst``). The load window is the 45 degree strip in flight
+(``runs/release_1_0.rst``). The load window is the 45 degree strip in flight
 (2,889 to 9,505 ns), and the idle window the 6,000 cycles after it
 (9,698 to 15,362 ns), with no frame in flight and the IMU streaming at one
 beat every 64 cycles, the fastest that the interface allows.
@@ -156,7 +156,26 @@ own figures. The sign-off command's power over the whole workload, with those
 estimates, is 95.3 mW at TT. Both macro figures are estimates, since the
 fakerams are not real memories.
 
-5 Software sequence
+5 Throughput
+============
+
+The block's rates at 1.06 GHz are given below from the testbench, which
+counts output samples over the cycles of a pass.
+
+=============================  ===========================  ==================
+case                           rate                         required
+=============================  ===========================  ==================
+45 degree strip, 16 tiles      2.335 samples a cycle,       at least 1.42
+(``+test=workload``)           2.48 Gsample/s               (5.3K60)
+0 degrees, warm cache          2.902 samples a cycle        2.909 at three
+(``+test=warm``)                                            lanes
+=============================  ===========================  ==================
+
+The peak is ``32 / ceil(32 / LANES)`` samples a cycle, four at the four lanes
+first planned and 2.909 at the three lanes that the size rule chose
+(specification 10).
+
+6 Software sequence
 ===================
 
 For each plane, software waits for ``STATUS.IDLE``, writes the pass registers,
@@ -165,17 +184,17 @@ The filter registers (``ALPHA``, ``GYRO_K``, ``RATE_K`` and
 ``HIST_DECIMATION``) act at once. ``FRAME_T0`` and ``ROW_TIME`` give the sensor
 timing of the frame and are read at START with the other pass registers.
 
-6 Test
+7 Test
 ======
 
 Every flop is on one of eight scan chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``, stitched by location after placement. Shift runs at
-100 MHz. ``scan_en`` selects the scan inputs and holds every clock gate open
-through its test enable. Chain 2 starts with the 65 ``ring_clk`` flops and
-passes a lockup latch (``scan_lockup_2``, transparent while ``ring_clk`` is
-low) into its ``clk`` segment, so the tester must drive both clocks from one
-source in shift. The chains are listed below (``build/flow/reports/scan_chains.txt``
-of that run).
+``scan_out[7:0]``, stitched by location after placement. Shift runs at 100 MHz.
+``scan_en`` selects the scan inputs and holds every clock gate open through its
+test enable. Chain 2 starts with the 65 ``ring_clk`` flops and passes a lockup
+latch (``scan_lockup_2``, transparent while ``ring_clk`` is low) into its
+``clk`` segment, so the tester must drive both clocks from one source in shift.
+The chains are listed below (``build/flow/reports/scan_chains.txt`` of that
+run).
 
 =====  ==================  =====================================
 chain  flops               segments
@@ -194,7 +213,7 @@ The scan cells have only an inverting output, so a chain inverts at every
 other flop. The project's scan shift simulation flushes a pattern through all
 eight chains of the routed netlist (``make scan-shift``).
 
-7 Hand-off views
+8 Hand-off views
 ================
 
 ``make signoff`` ends by writing the views below from the signed-off database
@@ -239,7 +258,7 @@ exist only at the typical corner and are derated by 10% inside the block, so
 every figure through an SRAM (for example the setup of ``wr_axi_wready``,
 which ends at an output buffer's enable) is an estimate at both corners.
 
-8 Assumptions and estimates
+9 Assumptions and estimates
 ===========================
 
 The following figures rest on estimates or assumptions rather than on the

@@ -42,6 +42,8 @@ team's simulator in four states, and on the synthesized and routed netlists
 in the command's gate-level runs. The whole sign-off of the frozen RTL
 (``runs/signoff_3.rst``) covered 99.2% of lines and 98.5% of branches, and
 caught 27 of 30 mutants in the general draw and 20 of 20 in control logic.
+The fourth whole sign-off and the release run (``runs/signoff_4.rst``,
+``runs/release_1_0.rst``) gave the same figures.
 
 2 Surviving mutants
 ===================

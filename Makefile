@@ -28,6 +28,7 @@ help:
 -include scripts/hold.mk
 -include scripts/pictures.mk
 -include scripts/abstract.mk
+-include scripts/census.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -62,9 +62,19 @@ set ring_delay_buffer  BUFx4_ASAP7_75t_SL
 set ring_delay_stages_max 24
 
 # ---------------------------------------------------------------- repair
+# Hold repair after the tree aims at the ECO margin plus the 99th percentile of the placement
+# estimate's optimism against the routed extraction (4.9 ps), taken over the endpoints whose
+# estimate lies up to 20 ps above the margin. The global route repairs only what its estimate
+# sees failing. The ECO margin is the largest optimism of the flow's extraction against sign-off's
+# near the bar (5.4 ps).
 set setup_margin       10
-set hold_margin        15
-set eco_hold_margin    5
+set cts_hold_margin    10.3
+set route_hold_margin  -0.01
+set eco_hold_margin    5.4
+
+# Hold repair alone may use the kit's delay cells, which give two to three times a buffer's delay
+# for the same area. Placement and timing repair keep them barred with the other fractional drives.
+set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ---------------------------------------------------------------- routing
 set route_adjustment   0.25

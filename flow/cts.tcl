@@ -195,6 +195,9 @@ set ring_mean [mean_arrival ring_clk]
 puts [format "cts: ring_clk through %d delay stages, mean arrival %.1f ps against clk %.1f ps" \
   $stages $ring_mean $clk_mean]
 
+# ---------------------------------------------------------------- scan order
+source flow/scan_order.tcl
+
 # ---------------------------------------------------------------- trunk
 # The nets from the clk pin to the root gates form the trunk. They get double width and spacing,
 # and the layers of the trunk where the router takes a per-net choice.
@@ -228,7 +231,11 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------- repair
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set hold_repair_options {}
+run_hook hold_repair
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/reports/8_cts_placement.txt
 

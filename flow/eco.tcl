@@ -21,18 +21,22 @@ lassign [worst_slacks] setup hold
 puts [format "eco: routed design at setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # ---------------------------------------------------------------- round
-# Only a design that misses setup or hold on extracted wires is changed. Fill goes first, new and
-# moved cells are placed, the touched nets are routed again and the rows are filled anew. The
-# extracted wires are read again after the incremental route starts, which would else put estimates
-# in their place.
-if {$setup < 0 || $hold < 0} {
+# Only a design that misses setup, or comes within the ECO margin of missing hold, on extracted
+# wires is changed. Fill goes first, new and moved cells are placed, the touched nets are routed
+# again and the rows are filled anew. The extracted wires are read again after the incremental
+# route starts, which would else put estimates in their place.
+if {$setup < 0 || $hold < $eco_hold_margin} {
   remove_fillers
   global_route -start_incremental
   read_spef $flow_dir/10_route.spef
   if {$setup < 0} {
     repair_timing -setup -setup_margin 0
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  set hold_repair_options {}
+  run_hook hold_repair
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+  set_dont_use [get_lib_cells $hold_delay_cells]
   detailed_placement
   check_placement
   global_route -end_incremental

@@ -16,7 +16,11 @@ global_route -congestion_report_file $flow_dir/reports/9_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set hold_repair_options {}
+run_hook hold_repair
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement
 

@@ -190,6 +190,15 @@ if {[llength [members [concat $core_units $ring_units]]] != [llength $flops]} {
   error "scan: the units hold [llength [members [concat $core_units $ring_units]]] of [llength $flops] flops"
 }
 
+# Each member of a unit names the one that must follow it, so that the chains can be ordered
+# again once the clock tree stands.
+foreach unit [concat $core_units $ring_units] {
+  set flops_of_unit [lindex $unit 0]
+  foreach flop [lrange $flops_of_unit 0 end-1] next [lrange $flops_of_unit 1 end] {
+    odb::dbStringProperty_create $flop scan_next [$next getName]
+  }
+}
+
 # ---------------------------------------------------------------- bands
 # Chains take horizontal bands of flops from south to north, each starting and ending at the scan
 # ports nearest its band, and run east through the lower half of the band and back through the

@@ -1,0 +1,46 @@
+# ---------------------------------------------------------------------------
+# census.mk : hold buffers and scan hops of a stage
+# ---------------------------------------------------------------------------
+
+CENSUS_STAGE ?= $(FINAL_STAGE)
+CENSUS_DIR   ?= $(BUILD)/census/$(CENSUS_STAGE)
+HOLD_CENSUS   = python3 scripts/hold_census.py
+
+.PHONY: hold-census hold-census-fault
+hold-census: $(CENSUS_DIR)/hold_buffers.tsv
+	@$(HOLD_CENSUS) --dir $(CENSUS_DIR) --flow $(FLOW_DIR) --out $(CENSUS_DIR)/census.rst
+	@cat $(CENSUS_DIR)/census.rst
+
+$(CENSUS_DIR)/hold_buffers.tsv: $(FLOW_DIR)/$(CENSUS_STAGE).odb flow/hold_census.tcl
+	@mkdir -p $(CENSUS_DIR)
+	$(call run,census_$(CENSUS_STAGE),flow/hold_census.tcl,CENSUS_STAGE=$(CENSUS_STAGE) CENSUS_DIR=$(CENSUS_DIR))
+
+# ---------------------------------------------------------------- stage estimates against routing
+# Hold slack per endpoint of a stage under one parasitic source: STAGE-SOURCE.tsv, with SOURCE
+# placement or global_routing (the repair stages' estimates), extracted (the stage's own
+# extraction) or signoff (the sign-off run's extraction at each corner).
+ESTIMATE_DIR     := $(BUILD)/census/estimate
+SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+ESTIMATES        ?= 8_cts-placement 9_global_route-global_routing 10_route-extracted $(FINAL_STAGE)-extracted
+
+$(ESTIMATE_DIR)/%.tsv: flow/hold_estimate.tcl
+	@mkdir -p $(ESTIMATE_DIR)
+	$(call run,estimate_$*,flow/hold_estimate.tcl,ESTIMATE_STAGE=$(firstword $(subst -, ,$*)) \
+	  ESTIMATE_SOURCE=$(lastword $(subst -, ,$*)) ESTIMATE_SPEF_DIR=$(SIGNOFF_SPEF_DIR) ESTIMATE_TSV=$@)
+
+.PHONY: hold-estimates
+hold-estimates: $(foreach estimate,$(ESTIMATES),$(ESTIMATE_DIR)/$(estimate).tsv)
+
+# ---------------------------------------------------------------- fault case
+# A hold buffer table with one row cut short must stop the tables.
+hold-census-fault: $(CENSUS_DIR)/hold_buffers.tsv
+	@mkdir -p $(CENSUS_DIR)/fault
+	@cp $(CENSUS_DIR)/scan_hops.tsv $(CENSUS_DIR)/fault/
+	@sed '5s/\t[^\t]*$$//' $(CENSUS_DIR)/hold_buffers.tsv > $(CENSUS_DIR)/fault/hold_buffers.tsv
+	@if cmp -s $(CENSUS_DIR)/hold_buffers.tsv $(CENSUS_DIR)/fault/hold_buffers.tsv; then \
+	  echo "hold-census-fault: the case changed nothing"; exit 1; fi
+	@if $(HOLD_CENSUS) --dir $(CENSUS_DIR)/fault --flow $(FLOW_DIR) --out $(CENSUS_DIR)/fault/census.rst \
+	  > $(CENSUS_DIR)/fault/census.log; then echo "hold-census-fault: the short row passed"; exit 1; fi
+	@grep -q "hold_buffers.tsv:5: 10 fields, 11 expected" $(CENSUS_DIR)/fault/census.log \
+	  || { cat $(CENSUS_DIR)/fault/census.log; exit 1; }
+	@echo "hold-census-fault: the short row is caught"

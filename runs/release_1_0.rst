@@ -12,8 +12,9 @@ ran ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release`` in
 release bars (nothing may be open, and the figures are compared with
 ``runs/signoff.csv``), then every project script, the hand-off views, the
 clock report, the hold report and the view check on the same routed
-database. Release 1.0 is tagged ``v1.0`` on the commit that adds this record,
-which differs from ``3eb2c51`` only in ``runs/``, ``doc/`` and the README.
+database. The commit that adds this record (``3130030``, listed in
+``doc/releases.rst``) differs from ``3eb2c51`` only in ``runs/``, ``doc/`` and
+the README.
 Figures that touch the fakerams rest on their typical-only views and are
 estimates.
 

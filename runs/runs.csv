@@ -15,4 +15,4 @@ signoff_3,whole RTL LANES 3,11_eco,44.4,0.0,9.4,0,0,10578.1,56.4,SIGNOFF PASS: 2
 route_5_ring_clk,whole RTL LANES 3,11_eco,29.2,0.0,10.1,0,0,10541.1,56.3,ring_clk tree delayed by 8 stages to clk's mean insertion; ring-to-clk hold buffers 282 to 6; skew of both clocks 55.3 ps at SS
 power_1_soc_grid,whole RTL LANES 3,11_eco,24.4,0.0,11.8,0,0,10542.8,56.3,IR at the SoC grid's M8 crossings: 3.41% VDD at a 20 um grid's worst phase with M7 at 10.8 um; 2.22% with M7 at 5.4 um; both rails within 3% up to a 30 um grid at any phase
 signoff_4,whole RTL LANES 3,11_eco,27.7,0.0,11.8,0,0,10542.8,56.3,SIGNOFF PASS: 28 passed with the die-area goal and IR at the SoC grid's feed points (VDD 2.22%); own scripts pass; views; clock report and view check from make signoff
-release_1_0,whole RTL LANES 3,11_eco,27.7,0.0,11.8,0,0,10542.8,56.3,SIGNOFF PASS with --release: 29 passed (record and goals included); own scripts pass; views, clock report, hold report and view check from the released database; tagged v1.0
+release_1_0,whole RTL LANES 3,11_eco,27.7,0.0,11.8,0,0,10542.8,56.3,SIGNOFF PASS with --release: 29 passed (record and goals included); own scripts pass; views, clock report, hold report and view check from the released database, record commit 3130030

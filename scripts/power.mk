@@ -52,3 +52,47 @@ soc-feed-points-fault:
 	  $(SOC_GRID_DIR)/faults/above_straps.log
 	@tail -1 $(SOC_GRID_DIR)/faults/above_straps.log
 	@echo "soc-feed-points-fault: the damaged file, the DEF and the grid are caught"
+
+# ---------------------------------------------------------------- power by class
+POWER_CLASS_DIR  = $(BUILD)/power
+POWER_INSTANCES  = $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
+POWER_FAULTS     = $(POWER_CLASS_DIR)/faults
+POWER_CLASSES    = python3 scripts/power_classes.py --def $(FINAL_DEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: power-classes power-classes-fault
+
+power-classes:
+	@mkdir -p $(POWER_CLASS_DIR)
+	@rm -f $(POWER_CLASS_DIR)/classes.txt
+	@$(POWER_CLASSES) --power $(POWER_INSTANCES) --out $(POWER_CLASS_DIR)/classes.txt
+
+# power_classes_fault(CASE, EXPECTED): the case must end with status 1 on a line starting EXPECTED
+power_classes_fault = $(POWER_CLASSES) --power $(POWER_FAULTS)/$(1).tsv > $(POWER_FAULTS)/$(1).log; \
+                      status=$$?; if [ $$status -ne 1 ]; then \
+                        echo "power-classes-fault: $(1) ended with status $$status, 1 expected"; exit 1; fi; \
+                      grep "^power-classes: FAIL, $(2)" $(POWER_FAULTS)/$(1).log \
+                        || { echo "power-classes-fault: $(1) failed on another line"; exit 1; }
+
+# A value that is not a number, an instance that the layout lacks, a placed buffer left out of the
+# file, a dropped column and an empty file must each be refused. The copies are large, so only
+# the logs are kept.
+power-classes-fault:
+	@mkdir -p $(POWER_FAULTS)
+	@rm -f $(POWER_FAULTS)/*
+	@sed '2s/^\([^\t]*\t[^\t]*\t\)[^\t]*/\1x1.5e-12/' $(POWER_INSTANCES) > $(POWER_FAULTS)/mangled.tsv
+	@sed '2s/^[^\t]*/no_such_instance/' $(POWER_INSTANCES) > $(POWER_FAULTS)/stranger.tsv
+	@awk -F'\t' 'NR > 1 && !done && $$2 ~ /^BUF/ {done = 1; next} 1' $(POWER_INSTANCES) \
+	  > $(POWER_FAULTS)/dropped.tsv
+	@sed '1s/\tleakage_w//' $(POWER_INSTANCES) > $(POWER_FAULTS)/no_leakage.tsv
+	@: > $(POWER_FAULTS)/empty.tsv
+	@for case in mangled stranger dropped no_leakage; do \
+	  if cmp -s $(POWER_INSTANCES) $(POWER_FAULTS)/$$case.tsv; then \
+	    echo "power-classes-fault: $$case changed nothing"; exit 1; fi; \
+	done
+	@$(call power_classes_fault,mangled,.*mangled.tsv line 2: cannot read internal_w 'x1.5e-12')
+	@$(call power_classes_fault,stranger,no_such_instance .* is not in )
+	@$(call power_classes_fault,dropped,.* (BUF.*) of .* is not in .*dropped.tsv)
+	@$(call power_classes_fault,no_leakage,.*no_leakage.tsv lacks the column leakage_w)
+	@$(call power_classes_fault,empty,.*empty.tsv is empty)
+	@rm -f $(POWER_FAULTS)/*.tsv
+	@echo "power-classes-fault: all five cases are caught"

@@ -47,6 +47,7 @@ proc branch_of {net} {
 # carry no escapes. Clock gates drive a clock and are left out.
 foreach branch $branches {
   set registers($branch) {}
+  set scan_inputs($branch) {}
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -76,6 +77,13 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} {
     lappend registers($branch) $cell
   }
+
+  # Scan inputs as the chain stitching made them: SI of every scan flop, D of every lockup latch
+  if {[string match SDFH* [$master getName]]} {
+    lappend scan_inputs($branch) [get_pins $name/SI]
+  } elseif {[string match scan_lockup_* [$inst getName]]} {
+    lappend scan_inputs($branch) [get_pins $name/D]
+  }
 }
 
 # The timer's registers must all have a branch, or a path could start or end outside every list.
@@ -87,6 +95,9 @@ foreach cell [all_registers -cells] {
 foreach branch $branches {
   if {[llength $registers($branch)] == 0} {
     error "hold branches: no register on the $branch branch"
+  }
+  if {[llength $scan_inputs($branch)] == 0} {
+    error "hold branches: no scan input on the $branch branch"
   }
 }
 
@@ -183,6 +194,11 @@ puts $table "# parasitics $flow_dir/$stage_input.spef"
 foreach branch $branches {
   puts $table "# branch $branch\t[llength $registers($branch)]"
 }
+if {$::env(HOLD_MODE) eq "shift"} {
+  foreach branch $branches {
+    puts $table "# scan $branch\t[llength $scan_inputs($branch)]"
+  }
+}
 foreach {group count cells} $groups {
   set names [lmap cell $cells {get_full_name $cell}]
   puts $table "# group $group\t$count\t[join [lsort -unique [lmap name $names {set sink_branch($name)}]] +]"
@@ -220,6 +236,17 @@ foreach launch $branches {
   foreach capture $branches {
     row pair registers - [expr {$launch eq $capture ? "own" : "cross"}] $launch $capture \
       $registers($launch) $registers($capture)
+  }
+}
+
+# Scan hops by ordered pair of branches, in shift mode only. Paths end at the scan inputs alone,
+# because the scan flop times hold on SI in func mode as well.
+if {$::env(HOLD_MODE) eq "shift"} {
+  foreach launch $branches {
+    foreach capture $branches {
+      row scan "scan inputs" - [expr {$launch eq $capture ? "own" : "cross"}] $launch $capture \
+        $registers($launch) $scan_inputs($capture)
+    }
   }
 }
 

@@ -6,7 +6,12 @@ HANDOFF_DIR   := $(BUILD)/handoff
 HOLD_STAGE    := $(FINAL_STAGE)
 HOLD_TABLES   := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_DIR)/hold_$(mode)_$(corner).tsv))
 HOLD_FRAGMENT := $(HANDOFF_DIR)/hold_branches.rst
-HOLD_REPORT    = python3 scripts/hold_branches.py
+
+# The section explains the func and shift figures from the scan flop's own hold checks, quoted
+# from the first library that holds the cell, the slow ones coming first.
+HOLD_LIBERTY  := $(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+HOLD_REPORT    = python3 scripts/hold_branches.py $(foreach lib,$(HOLD_LIBERTY),--liberty $(lib)) \
+                 --scan-cells 'SDFH*' --quote-cell SDFHx1_ASAP7_75t_R
 
 # ---------------------------------------------------------------- tables
 # The tables depend on the extraction rather than the database. The ECO stage writes it last, and
@@ -39,15 +44,18 @@ $(HANDOFF_DIR)/hold_shift_fast.tsv: $(HOLD_INPUTS) $(SHIFT_SDC)
 .PHONY: hold-branches hold-branches-fault
 hold-branches: $(HOLD_FRAGMENT)
 
-$(HOLD_FRAGMENT): $(HOLD_TABLES) scripts/hold_branches.py FORCE
+$(HOLD_FRAGMENT): $(HOLD_TABLES) $(HOLD_LIBERTY) scripts/hold_branches.py FORCE
 	@$(HOLD_REPORT) --commit "$(SOURCE_COMMIT)" --out $@ $(HOLD_TABLES)
 
-# ---------------------------------------------------------------- fault case
-# One hold slack of the func table at FF made negative must stop the section with its MISS line.
+# ---------------------------------------------------------------- fault cases
+# One hold slack of the func table at FF made negative must stop the section with its MISS line,
+# and so must one scan hop of the shift table at FF. A shift table without its scan hops must stop
+# it as well.
 HOLD_FAULTS := $(HANDOFF_DIR)/faults
 
 hold-branches-fault: $(HOLD_TABLES)
 	@mkdir -p $(HOLD_FAULTS)
+	@rm -f $(HOLD_FAULTS)/*.rst
 	@sed -f tests/cases/hold_negative.sed $(HANDOFF_DIR)/hold_func_fast.tsv > $(HOLD_FAULTS)/hold_func_fast.tsv
 	@if cmp -s $(HANDOFF_DIR)/hold_func_fast.tsv $(HOLD_FAULTS)/hold_func_fast.tsv; then \
 	  echo "hold-branches-fault: the case changed nothing"; exit 1; fi
@@ -60,3 +68,24 @@ hold-branches-fault: $(HOLD_TABLES)
 	@if test -f $(HOLD_FAULTS)/hold_branches.rst; then \
 	  echo "hold-branches-fault: a section was written"; exit 1; fi
 	@echo "hold-branches-fault: the negative slack is caught"
+
+	@sed -f tests/cases/hold_scan_negative.sed $(HANDOFF_DIR)/hold_shift_fast.tsv > $(HOLD_FAULTS)/hold_shift_fast.tsv
+	@if cmp -s $(HANDOFF_DIR)/hold_shift_fast.tsv $(HOLD_FAULTS)/hold_shift_fast.tsv; then \
+	  echo "hold-branches-fault: the scan case changed nothing"; exit 1; fi
+	@if $(HOLD_REPORT) --commit fault --out $(HOLD_FAULTS)/hold_scan.rst $(filter-out %/hold_shift_fast.tsv,$(HOLD_TABLES)) \
+	  $(HOLD_FAULTS)/hold_shift_fast.tsv > $(HOLD_FAULTS)/hold_scan_negative.log 2>&1; then \
+	  echo "hold-branches-fault: the negative scan hop passed"; exit 1; fi
+	@grep "^MISS" $(HOLD_FAULTS)/hold_scan_negative.log || { cat $(HOLD_FAULTS)/hold_scan_negative.log; exit 1; }
+	@grep -q "^MISS  hold -12.00 ps at fast in shift mode, scan hop front gate to front gate, from .* to .*/SI$$" \
+	  $(HOLD_FAULTS)/hold_scan_negative.log
+	@if test -f $(HOLD_FAULTS)/hold_scan.rst; then \
+	  echo "hold-branches-fault: a section was written for the scan hop"; exit 1; fi
+	@echo "hold-branches-fault: the negative scan hop is caught"
+
+	@sed '/^scan\t/d' $(HANDOFF_DIR)/hold_shift_fast.tsv > $(HOLD_FAULTS)/hold_shift_fast_unscanned.tsv
+	@if $(HOLD_REPORT) --commit fault --out $(HOLD_FAULTS)/hold_unscanned.rst $(filter-out %/hold_shift_fast.tsv,$(HOLD_TABLES)) \
+	  $(HOLD_FAULTS)/hold_shift_fast_unscanned.tsv > $(HOLD_FAULTS)/hold_unscanned.log 2>&1; then \
+	  echo "hold-branches-fault: the shift table without scan hops passed"; exit 1; fi
+	@grep -q "has no row for the scan hop" $(HOLD_FAULTS)/hold_unscanned.log || \
+	  { cat $(HOLD_FAULTS)/hold_unscanned.log; echo "hold-branches-fault: it failed for another reason"; exit 1; }
+	@echo "hold-branches-fault: the shift table without scan hops is caught"

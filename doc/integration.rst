@@ -216,8 +216,9 @@ eight chains of the routed netlist (``make scan-shift``).
 8 Hand-off views
 ================
 
-``make signoff`` ends by writing the views below from the signed-off database
-into ``build/views``, with ``views.txt`` giving each file's size and checksum.
+``make signoff`` writes the views below from the routed database into
+``build/views`` before the sign-off runs, with ``views.txt`` giving each
+file's size and checksum.
 
 ==========================  ===========  ==================================
 file                        corner       contents
@@ -235,6 +236,16 @@ file                        corner       contents
 ``func_views.sdc``          none         the constraints the views were
                                          written from
 ==========================  ===========  ==================================
+
+The small views (the abstract LEF, both timing views, the three constraint
+files and ``views.txt``) are also committed under ``views/``, where
+``make views-commit`` copies them from ``build/views``. Each begins with a
+comment line that names the targets that write and commit it. The GDS,
+netlist and extracted wires are not committed and are matched by their lines
+in the committed ``views.txt``. The GDS is streamed without time stamps, so
+the same routed DEF always gives the same checksum. The sign-off's ``rebuilt``
+check compares each committed view with the one just built, word for word, and
+Liberty figures within 1% or 0.5 ps.
 
 The timing views describe functional mode only. They were written from
 ``func.sdc`` without its driving cell and with the exceptions of

@@ -114,3 +114,32 @@ scheme = "qualified"
 from   = ["u_register_ring.answer_data"]
 to     = ["u_register_ring.packet"]
 reason = "the answer data are held from before the answer rises until the request falls, and the node takes them on its synchronized answer"
+
+# ---------------------------------------------------------------- hand-off views
+[[rebuilt]]
+committed = "views/islander_eis.lef"
+built     = "build/views/islander_eis.lef"
+
+[[rebuilt]]
+committed = "views/islander_eis_slow.lib"
+built     = "build/views/islander_eis_slow.lib"
+
+[[rebuilt]]
+committed = "views/islander_eis_fast.lib"
+built     = "build/views/islander_eis_fast.lib"
+
+[[rebuilt]]
+committed = "views/func_views.sdc"
+built     = "build/views/func_views.sdc"
+
+[[rebuilt]]
+committed = "views/func.sdc"
+built     = "build/views/func.sdc"
+
+[[rebuilt]]
+committed = "views/shift.sdc"
+built     = "build/views/shift.sdc"
+
+[[rebuilt]]
+committed = "views/views.txt"
+built     = "build/views/views.txt"

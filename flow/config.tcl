@@ -40,6 +40,7 @@ set v6_cut_pitch       0.078
 # ---------------------------------------------------------------- scan
 set scan_chains        8
 set lockup_cell        DLLx1_ASAP7_75t_R
+set scan_out_buffer    BUFx2_ASAP7_75t_R
 
 # ---------------------------------------------------------------- placement
 set place_density      0.60

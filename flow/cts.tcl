@@ -236,6 +236,7 @@ run_hook hold_repair
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
 set_dont_use [get_lib_cells $hold_delay_cells]
+puts "cts: [repair_scan_enable] slew misses left on the scan_en tree"
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/reports/8_cts_placement.txt
 

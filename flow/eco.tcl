@@ -18,14 +18,18 @@ proc worst_slacks {} {
 # The route stage's extraction is read, since an extraction here would drop the router's patches.
 read_spef $flow_dir/10_route.spef
 lassign [worst_slacks] setup hold
-puts [format "eco: routed design at setup %.1f ps, hold %.1f ps" $setup $hold]
+unset_case_analysis [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "eco: routed design at setup %.1f ps, hold %.1f ps, %d slew misses with scan_en free" \
+  $setup $hold $slew_misses]
 
 # ---------------------------------------------------------------- round
-# Only a design that misses setup, or comes within the ECO margin of missing hold, on extracted
-# wires is changed. Fill goes first, new and moved cells are placed, the touched nets are routed
-# again and the rows are filled anew. The extracted wires are read again after the incremental
-# route starts, which would else put estimates in their place.
-if {$setup < 0 || $hold < $eco_hold_margin} {
+# Only a design that misses setup or slew, or comes within the ECO margin of missing hold, on
+# extracted wires is changed. Fill goes first, new and moved cells are placed, the touched nets
+# are routed again and the rows are filled anew. The extracted wires are read again after the
+# incremental route starts, which would else put estimates in their place.
+if {$setup < 0 || $hold < $eco_hold_margin || $slew_misses > 0} {
   remove_fillers
   global_route -start_incremental
   read_spef $flow_dir/10_route.spef
@@ -37,6 +41,7 @@ if {$setup < 0 || $hold < $eco_hold_margin} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   set_dont_use [get_lib_cells $hold_delay_cells]
+  puts "eco: [repair_scan_enable] slew misses left with scan_en free"
   detailed_placement
   check_placement
   global_route -end_incremental

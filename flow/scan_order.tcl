@@ -103,7 +103,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set body [lrange $order [llength $prefix] end]
   set chain_prefix($chain) $prefix
   set chain_head_net($chain) [[[lindex $body 0] findITerm SI] getNet]
-  set chain_tail($chain) $tail
   set chain_old($chain) $body
   incr scan_total [expr {[llength $order] - ([llength $prefix] > 0)}]
   foreach flop $body {
@@ -290,7 +289,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   } else {
     set head_place($chain) [scan_end_place [$head_net getFirstOutput]]
   }
-  set tail_place($chain) [scan_end_place $chain_tail($chain)]
+  set tail_place($chain) [scan_end_place [$block findBTerm "scan_out\[$chain\]"]]
 }
 set ring_count [expr {$ring_chain >= 0 ? [llength $chain_prefix($ring_chain)] - 1 : 0}]
 set other_chains [lsearch -all -inline -not -exact [lsort -integer [array names chain_prefix]] $ring_chain]
@@ -335,6 +334,7 @@ for {set position 0} {$position < ($ring_chain >= 0 ? $scan_chains : 1)} {incr p
 # ---------------------------------------------------------------- stitching
 # Each scan input is joined to its new predecessor's output directly. Buffers and inverters that
 # served only the old hops are removed, and repair buffers the new hops where they need it.
+set port_buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 set unread {}
 set report [open $flow_dir/reports/scan_chains_cts.txt w]
 dict for {chain segment} $best_assignment {
@@ -349,12 +349,21 @@ dict for {chain segment} $best_assignment {
     }
     set source [[$flop findITerm QN] getNet]
   }
-  set tail $chain_tail($chain)
-  if {[$tail getNet] ne $source} {
-    lappend unread [[$tail getNet] getName]
-    $tail disconnect
-    $tail connect $source
-  }
+  # The scan output may share its net with the old last flop's functional loads, so it gets a
+  # buffer of its own on the new last flop.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  lappend unread [[$port getNet] getName]
+  $port disconnect
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+  lassign $tail_place($chain) x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block scan_out_buffer_${chain}_net]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $port connect $net
 
   foreach element $chain_prefix($chain) {
     set domain [expr {[string match scan_lockup_* [$element getName]] ? "lockup" : "ring_clk"}]
@@ -416,6 +425,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 }
+detailed_placement
+
 puts "scan order: [llength $leaf_groups] leaf nets, [llength $pieces] pieces, $dropped buffers and inverters dropped"
 puts "scan order: $shared of $hops clk hops share a leaf net (before $old_shared), $later of the rest capture later than they launch"
 puts "scan order: chains of [lmap chain [lsort -integer [array names chain_length]] { set chain_length($chain) }] flops, ring_clk segment in chain $ring_chain, ends $best_cost dbu apart"

@@ -57,6 +57,19 @@ proc save_stage {name} {
   write_def $::flow_dir/$name.def
 }
 
+# ---------------------------------------------------------------- scan enable tree
+# Case analysis holds scan_en in both modes, so the timer gives its buffer tree no slew, and timing
+# repair shrinks its cells freely. Sign-off judges that slew as if the port switched. The tree is
+# therefore repaired with the functional mode's case analysis lifted, and the count of slew misses
+# so found is returned.
+proc repair_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -case_ports
+  set misses [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $misses
+}
+
 # ---------------------------------------------------------------- tool hooks
 # A layout tool may add commands of its own at named points of a stage, from FLOW_HOOKS/NAME.tcl.
 proc run_hook {name} {

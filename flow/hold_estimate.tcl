@@ -9,7 +9,7 @@ source flow/modes.tcl
 
 # ---------------------------------------------------------------- parasitics
 # placement and global_routing are the repair stages' own estimates, extracted reads the stage's
-# extraction, and signoff the sign-off run's own extraction at each corner.
+# extraction.
 set source $::env(ESTIMATE_SOURCE)
 switch $source {
   placement {
@@ -21,10 +21,6 @@ switch $source {
   }
   extracted {
     read_spef $flow_dir/$stage_input.spef
-  }
-  signoff {
-    read_spef -corner slow $::env(ESTIMATE_SPEF_DIR)/SS.spef
-    read_spef -corner fast $::env(ESTIMATE_SPEF_DIR)/FF.spef
   }
   default {
     error "hold estimate: unknown parasitic source '$source'"

@@ -16,20 +16,30 @@ $(CENSUS_DIR)/hold_buffers.tsv: $(FLOW_DIR)/$(CENSUS_STAGE).odb flow/hold_census
 	$(call run,census_$(CENSUS_STAGE),flow/hold_census.tcl,CENSUS_STAGE=$(CENSUS_STAGE) CENSUS_DIR=$(CENSUS_DIR))
 
 # ---------------------------------------------------------------- stage estimates against routing
-# Hold slack per endpoint of a stage under one parasitic source: STAGE-SOURCE.tsv, with SOURCE
-# placement or global_routing (the repair stages' estimates), extracted (the stage's own
-# extraction) or signoff (the sign-off run's extraction at each corner).
+# Hold slack per pin of a stage under one parasitic source: STAGE-SOURCE.tsv, with SOURCE placement
+# or global_routing (the repair stages' estimates) or extracted (the stage's own extraction).
 ESTIMATE_DIR     := $(BUILD)/census/estimate
-SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 ESTIMATES        ?= 8_cts-placement 9_global_route-global_routing 10_route-extracted $(FINAL_STAGE)-extracted
+HOLD_ESTIMATE     = python3 scripts/hold_estimate.py
+SIGNOFF_RUN_DIR  ?= $(BUILD)/signoff/$(DESIGN)
+TREE_HOLD_MARGIN  = $(shell sed -n 's/^set cts_hold_margin *//p' flow/config.tcl)
 
-$(ESTIMATE_DIR)/%.tsv: flow/hold_estimate.tcl
+$(ESTIMATE_DIR)/%.tsv: flow/hold_estimate.tcl FORCE
 	@mkdir -p $(ESTIMATE_DIR)
 	$(call run,estimate_$*,flow/hold_estimate.tcl,ESTIMATE_STAGE=$(firstword $(subst -, ,$*)) \
-	  ESTIMATE_SOURCE=$(lastword $(subst -, ,$*)) ESTIMATE_SPEF_DIR=$(SIGNOFF_SPEF_DIR) ESTIMATE_TSV=$@)
+	  ESTIMATE_SOURCE=$(lastword $(subst -, ,$*)) ESTIMATE_TSV=$@)
 
+# The optimism of each estimate against the routed extraction, near the bar and near the tree
+# stage's margin, and of the flow's final extraction against the sign-off run's timing.
 .PHONY: hold-estimates
 hold-estimates: $(foreach estimate,$(ESTIMATES),$(ESTIMATE_DIR)/$(estimate).tsv)
+	@$(HOLD_ESTIMATE) $(ESTIMATE_DIR)/8_cts-placement.tsv $(ESTIMATE_DIR)/10_route-extracted.tsv
+	@$(HOLD_ESTIMATE) $(ESTIMATE_DIR)/9_global_route-global_routing.tsv $(ESTIMATE_DIR)/10_route-extracted.tsv
+	@$(HOLD_ESTIMATE) $(ESTIMATE_DIR)/8_cts-placement.tsv $(ESTIMATE_DIR)/10_route-extracted.tsv \
+	  --window estimate --low $(TREE_HOLD_MARGIN) --high $$(awk 'BEGIN { print $(TREE_HOLD_MARGIN) + 20 }')
+	@if test -d $(SIGNOFF_RUN_DIR)/timing; then \
+	  $(HOLD_ESTIMATE) $(ESTIMATE_DIR)/$(FINAL_STAGE)-extracted.tsv $(SIGNOFF_RUN_DIR) --signoff; \
+	else echo "hold-estimates: no sign-off run in $(SIGNOFF_RUN_DIR), the final extraction is not compared"; fi
 
 # ---------------------------------------------------------------- fault case
 # A hold buffer table with one row cut short must stop the tables.

@@ -72,6 +72,10 @@ def hold_names(path):
     return names
 
 
+def figure(value):
+    return f"{value:.1f}" if abs(value) >= 0.05 else "0.0"
+
+
 def table(out, headers, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -150,10 +154,10 @@ def main():
         distances = [number(row, "distance_um", hops_path) for row in timed]
         later = sum(1 for skew in skews if skew > 0)
         rows.append([name, len(members),
-                     f"{statistics.median(skews):.1f}" if skews else "-",
-                     f"{max(skews):.1f}" if skews else "-",
+                     figure(statistics.median(skews)) if skews else "-",
+                     figure(max(skews)) if skews else "-",
                      f"{later}",
-                     f"{statistics.median(distances):.1f}" if distances else "-",
+                     figure(statistics.median(distances)) if distances else "-",
                      sum(int(row["hold_buffers"]) for row in members)])
     table(out, ["scan hops", "count", "median skew ps", "largest skew ps", "capture later", "median distance um",
                 "hold buffers"], rows)

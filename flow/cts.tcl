@@ -224,8 +224,10 @@ run_hook cts_trunk
 
 # ---------------------------------------------------------------- constraints behind the tree
 # Port budgets count from the mean clock arrival once the tree stands, so the constraints are read
-# again, and the shift mode joins for hold repair of the scan paths.
+# again, and the shift mode joins for hold repair of the scan paths. Repair keeps a margin of its
+# own at the inputs.
 source flow/modes.tcl
+read_sdc -mode func constraints/repair.sdc
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair

@@ -6,6 +6,7 @@ set stage_input 10_route
 set corners {slow fast}
 source flow/setup.tcl
 source flow/modes.tcl
+read_sdc -mode func constraints/repair.sdc
 
 set scenes {slow fast shift_slow shift_fast}
 proc worst_slacks {} {

@@ -84,7 +84,7 @@ $(eval $(call stage,7_netlist,flow/netlist.tcl,$(FLOW_DIR)/7_place_equiv.v,7_pla
 # ---------------------------------------------------------------- clock tree, routing and repair
 # Stages behind the tree also read the shift constraints, the mode and corner set-up and the
 # layout tool's hooks.
-TREE_INPUTS := flow/modes.tcl flow/scan_order.tcl $(SHIFT_SDC) $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
+TREE_INPUTS := flow/modes.tcl flow/scan_order.tcl constraints/repair.sdc $(SHIFT_SDC) $(sort $(wildcard $(FLOW_HOOKS)/*.tcl))
 
 define tree_stage
 $(FLOW_DIR)/$(1).sha256: $(FLOW_DIR)/$(4).sha256 FORCE

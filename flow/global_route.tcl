@@ -6,6 +6,7 @@ set stage_input 8_cts
 set corners {slow fast}
 source flow/setup.tcl
 source flow/modes.tcl
+read_sdc -mode func constraints/repair.sdc
 
 # ---------------------------------------------------------------- routes
 # The route stops here on any overflow, after writing the congestion map.

@@ -21,7 +21,9 @@ interface and the proposed change. No requirement was eased. The signed-off
 block was then read as chip integration reads a block before accepting it,
 and the cases that would weaken what integration relies on are R4-1 to R4-7.
 They were fixed in the flow, the sign-off configuration and the documents,
-with the RTL frozen. Each finding below gives its failing case, its severity, the fix now in
+with the RTL frozen. Release 1.0 was then read once more as a hand-off taken
+from the repository alone, which gave R5-1 to R5-3, fixed for release 1.1
+with the RTL still frozen. Each finding below gives its failing case, its severity, the fix now in
 the specification or the reason for none, and the bench run, model or layout
 run that covers it. Run names are the testbench's plusargs.
 
@@ -317,3 +319,34 @@ The findings and their cover are listed below.
        port's setup and hold requirement and clock-to-output delay with the
        block at both corners, within the tolerance of specification 12.6.
      - ``make abstract-check``, ``make abstract-check-fault``.
+   * - R5-1
+     - The README, the release record and the runs table said that release
+       1.0 and the RTL freeze were tagged ``v1.0`` and ``rtl-freeze``, and a
+       clean checkout of main held neither tag.
+     - serious
+     - ``doc/releases.rst`` lists each release with the commit that its run
+       built, the commit that adds its record, the record, the date and the
+       changes. The documents name commits, and nothing relies on a tag.
+     - ``doc/releases.rst``; ``runs/release_1_1.rst``.
+   * - R5-2
+     - Integration reads the abstract and the timing views at design time,
+       but they existed only under ``build/``, an hour's rebuild away.
+     - moderate
+     - The abstract LEF, both timing views, the constraints and
+       ``views.txt`` (sizes and checksums of every view, the GDS, netlist
+       and extraction included) are committed under ``views/`` by
+       ``make views-commit``. ``make signoff`` writes the views before the
+       command runs, and ``[[rebuilt]]`` entries compare each committed view
+       with the one just built. The GDS is written without time stamps, so
+       its checksum repeats.
+     - Sign-off check ``rebuilt`` in ``runs/release_1_1.rst``.
+   * - R5-3
+     - The hold tables across branches gave the same figure in func and
+       shift for every path, which reads as one mode timed twice.
+     - minor
+     - The hold section quotes the kit's scan flop Liberty lines: D and SI
+       each carry a hold check without a scan-enable condition, which case
+       analysis cannot switch off, so both modes time both pins. The shift
+       tables add the worst hold over the paths that end at scan inputs
+       alone, by branch pair.
+     - ``make hold-branches``, ``make hold-branches-fault`` (three cases).

@@ -188,25 +188,27 @@ timing of the frame and are read at START with the other pass registers.
 ======
 
 Every flop is on one of eight scan chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``, stitched by location after placement. Shift runs at 100 MHz.
+``scan_out[7:0]``. The chains are stitched by location after placement and
+ordered again by the clock tree once it stands, so that consecutive flops
+share a leaf of the tree (specification 12.7). Shift runs at 100 MHz.
 ``scan_en`` selects the scan inputs and holds every clock gate open through its
 test enable. Chain 2 starts with the 65 ``ring_clk`` flops and passes a lockup
 latch (``scan_lockup_2``, transparent while ``ring_clk`` is low) into its
 ``clk`` segment, so the tester must drive both clocks from one source in shift.
-The chains are listed below (``build/flow/reports/scan_chains.txt`` of that
-run).
+The chains are listed below (``build/flow/reports/scan_chains_cts.txt`` of
+that run).
 
 =====  ==================  =====================================
 chain  flops               segments
 =====  ==================  =====================================
-0      1,824               clk
+0      1,825               clk
 1      1,824               clk
-2      1,824 and a latch   65 ring_clk, lockup latch, 1,759 clk
-3      1,824               clk
+2      1,825 and a latch   65 ring_clk, lockup latch, 1,760 clk
+3      1,825               clk
 4      1,824               clk
-5      1,825               clk
-6      1,825               clk
-7      1,825               clk
+5      1,824               clk
+6      1,824               clk
+7      1,824               clk
 =====  ==================  =====================================
 
 The scan cells have only an inverting output, so a chain inverts at every

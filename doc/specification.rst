@@ -752,3 +752,40 @@ difference costs the top exactly that much slack on paths through the port
 and hides no violation. It is allowed up to a tenth of the block's smallest
 port slack at the corner, so that a top that meets the port budgets keeps nine
 tenths of the margin that the block leaves at its tightest port.
+
+12.7 Scan order and hold margins
+--------------------------------
+
+The scan flops are stitched into eight chains by location after global
+placement, and the chains are ordered again once the clock tree stands. The
+clk flops are taken in the order of a walk through the tree, the latest
+subtree of each tree cell first, and the flops of one leaf net nearest first.
+The list is cut into eight chains balanced within one flop. The ring_clk
+segment and its lockup latch stay at the head of chain 2, and a
+synchronizer's first stage stays directly ahead of its second stage. Two
+consecutive flops then share a leaf net, so the part of the clock path that
+they do not share, on which the 5% derates act without reconvergence credit,
+is a few ps of leaf wire. Where they do not share one, they share the nearest
+tree cell that the walk allows, and the capture clock is mostly the earlier.
+Each ``scan_out`` is driven by a buffer of its own.
+
+Hold repair aims at margins that follow from measured differences between
+each stage's estimate of hold slack and the routed figure
+(``runs/hold_3_margins.rst``). The table below gives them.
+
+==============  ========  ===================================================
+stage           margin    reason
+==============  ========  ===================================================
+ECO             5.4 ps    largest optimism of the flow's extraction against
+                          sign-off's timing, over pins within 30 ps of the bar
+clock tree      10.3 ps   ECO margin plus 4.9 ps, the 99th percentile of the
+                          placement estimate's optimism near the margin
+global route    below 0   repairs misses only, the ECO settles the rest on
+                          extracted wires
+==============  ========  ===================================================
+
+The ECO runs whenever the routed design lies within its margin. Hold repair
+pads only the pins under the margin of its stage, and may use the kit's
+HB1xp67 to HB4xp67 delay cells, which no other repair uses. The sign-off bar
+itself is unchanged: hold slack of at least 0 with the 8 ps hold uncertainty
+and 5% derates, at SS and FF, in both modes.

@@ -16,3 +16,7 @@ route_5_ring_clk,whole RTL LANES 3,11_eco,29.2,0.0,10.1,0,0,10541.1,56.3,ring_cl
 power_1_soc_grid,whole RTL LANES 3,11_eco,24.4,0.0,11.8,0,0,10542.8,56.3,IR at the SoC grid's M8 crossings: 3.41% VDD at a 20 um grid's worst phase with M7 at 10.8 um; 2.22% with M7 at 5.4 um; both rails within 3% up to a 30 um grid at any phase
 signoff_4,whole RTL LANES 3,11_eco,27.7,0.0,11.8,0,0,10542.8,56.3,SIGNOFF PASS: 28 passed with the die-area goal and IR at the SoC grid's feed points (VDD 2.22%); own scripts pass; views; clock report and view check from make signoff
 release_1_0,whole RTL LANES 3,11_eco,27.7,0.0,11.8,0,0,10542.8,56.3,SIGNOFF PASS with --release: 29 passed (record and goals included); own scripts pass; views, clock report, hold report and view check from the released database, record commit 3130030
+hold_1_diagnosis,whole RTL LANES 3,11_eco,27.7,0.0,11.8,0,0,10542.8,56.3,census of release 1.0: 4543 hold buffers; 2673 on scan inputs (59%); 3809 put in after the tree and 734 at global route; a hop across leaf nets padded 30 to 60 times as often as one within a leaf at equal skew
+hold_2_scan_order,whole RTL LANES 3,11_eco,27.9,0.0,13.2,0,0,n/a,n/a,scan chains ordered by the clock tree after it stands; hops within a leaf net 4596 to 11770; hold buffers 4543 to 3129 (scan inputs 2673 to 1014); margins unchanged
+hold_3_margins,whole RTL LANES 3,11_eco,28.2,0.0,5.7,0,0,10289.4,55.7,hold margins from measured estimate errors (tree 10.3 ps; global route misses only; ECO 5.4 ps); repair pads only pins under the margin; delay cells for hold; hold buffers 3129 to 1226 (0.90%); sign-off slack 36.3 / 3.0 ps
+signoff_5,whole RTL LANES 3,11_eco,36.3,0.0,3.0,0,0,10289.4,55.7,SIGNOFF PASS with --record: 29 passed with the rebuilt views; view check failed on one setup arc at each corner (pessimism over a tenth of the smallest port slack); input hold margin added after it

@@ -11,7 +11,7 @@ one flat hard macro in ASAP7 with its own clock tree, power grid up to M7 and
 scan chains. These notes give what chip integration needs to place, supply,
 clock and time it. Figures name the run that made them. The runs are in
 ``runs/``, and unless stated otherwise the figures come from the release run
-of release 1.0 (``runs/release_1_0.rst``).
+of release 1.1 (``runs/release_1_1.rst``).
 
 1 Outline and pins
 ==================
@@ -61,13 +61,13 @@ derates of the constraints, on extracted wires
 ============  ======  =====================  =====================
 clock         sinks   SS min / mean / max    FF min / mean / max
 ============  ======  =====================  =====================
-``clk``       14,552  234.4 / 250.8 / 289.1  151.9 / 165.6 / 196.4
-``ring_clk``      66  247.7 / 257.2 / 260.6  162.9 / 164.8 / 166.7
+``clk``       14,552  232.1 / 249.4 / 290.2  150.1 / 164.3 / 197.0
+``ring_clk``      66  246.6 / 257.1 / 260.2  162.3 / 164.9 / 166.6
 ============  ======  =====================  =====================
 
 The figures are in ps and equal in both modes. The 22 SRAM clock pins are on
-``clk`` and lie between 257 and 289 ps at SS. Both pins can be balanced to
-the same figure, 251 ps at SS and 166 ps at FF being the means of ``clk``.
+``clk`` and lie between 259 and 290 ps at SS. Both pins can be balanced to
+the same figure, 249 ps at SS and 164 ps at FF being the means of ``clk``.
 
 The budget is 350 ps at SS to every flop and SRAM clock pin, and 80 ps of skew
 with the macro pins. With no pass in flight, three root clock gates stop the
@@ -122,7 +122,7 @@ M9                          above M8, not used by the block
 ==========================  ==================================================
 
 With that grid the block drops at most 2.22% on VDD and 0.70% on VSS
-(``runs/release_1_0.rst``, worst phase for VDD). The four tag SRAMs at the
+(``runs/release_1_1.rst``, worst phase for VDD). The four tag SRAMs at the
 north edge set the worst point, and the drop there grows with the distance from
 the north end of the M7 straps (169.3 um above the south edge) to the last
 crossing of a net. The widest same-net M8 pitch that keeps both rails within 3%
@@ -137,7 +137,7 @@ drop on top of the block's.
 
 Power is given below at TT for the testbench's workload, from the project's
 idle-power check on the routed netlist with extracted wires
-(``runs/release_1_0.rst``). The load window is the 45 degree strip in flight
+(``runs/release_1_1.rst``). The load window is the 45 degree strip in flight
 (2,889 to 9,505 ns), and the idle window the 6,000 cycles after it
 (9,698 to 15,362 ns), with no frame in flight and the IMU streaming at one
 beat every 64 cycles, the fastest that the interface allows.

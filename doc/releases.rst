@@ -25,13 +25,33 @@ The table lists every release, newest first.
 =======  ===========  ============  ==========================  ==========
 release  built        record        run record                  date
 =======  ===========  ============  ==========================  ==========
+1.1      ``6978294``  see below     ``runs/release_1_1.rst``    2026-12-22
 1.0      ``3eb2c51``  ``3130030``   ``runs/release_1_0.rst``    2026-12-21
 =======  ===========  ============  ==========================  ==========
+
+The record commit of the newest release is the commit that adds its run
+record, which ``git log --diff-filter=A -- runs/release_1_1.rst`` names. It
+is written into this table by the next release.
 
 2 Changes
 =========
 
-2.1 Release 1.0
+2.1 Release 1.1
+---------------
+
+A recovery release with the RTL unchanged. The scan chains are ordered by the
+clock tree once it stands, so that consecutive flops share a leaf of the tree.
+The hold margins of the layout flow follow from measured differences between
+each stage's estimate and the routed figure, hold repair pads only the pins
+under its margin and may use the kit's delay cells, and the input ports keep
+10 ps more hold slack than internal pins. Hold buffers fell from 4,543 (3.49%
+of standard-cell area) to 1,328. The small hand-off views are committed under
+``views/`` and compared with the rebuilt ones at sign-off, releases are named
+by commits in this log, and the hold section of the clock report explains why
+its func and shift figures agree and adds the scan hops alone
+(``doc/design_review.rst``, R5-1 to R5-3).
+
+2.2 Release 1.0
 ---------------
 
 First release. The routed block, its hand-off views, clock report and view

@@ -784,7 +784,11 @@ global route    below 0   repairs misses only, the ECO settles the rest on
                           extracted wires
 ==============  ========  ===================================================
 
-The ECO runs whenever the routed design lies within its margin. Hold repair
+Repair keeps 10 ps more at the functional inputs, whose earliest arrival it
+takes that much before the mean clock edge (``constraints/repair.sdc``), so
+that the pessimism of the timing views, up to 1.34 ps on setup arcs, stays
+within the tenth of the smallest port slack that section 12.6 allows. The
+ECO runs whenever the routed design lies within its margin. Hold repair
 pads only the pins under the margin of its stage, and may use the kit's
 HB1xp67 to HB4xp67 delay cells, which no other repair uses. The sign-off bar
 itself is unchanged: hold slack of at least 0 with the 8 ps hold uncertainty

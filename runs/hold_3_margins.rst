@@ -12,7 +12,7 @@ most 2,270. The hold margins were round figures: 15 ps after the tree and at
 global route, and 5 ps in the ECO, which ran only when the routed design
 missed hold outright. This record measures how far each stage's estimate of
 hold slack lies from the routed, extracted figure, sets each margin from that,
-and follows the buffers through eight layouts (``make route gds THREADS=8``,
+and follows the buffers through nine layouts (``make route gds THREADS=8``,
 3 minutes each). The final layout is the one that the release run builds.
 
 1. Estimate against routing
@@ -126,23 +126,37 @@ E       9.4    -0.01  5.4  yes           no           1,190  6       937  2,133
 F       9.4    -0.01  5.4  yes           yes          1,108  4       46   1,158
 G       13.9   -0.01  5.4  yes           yes          1,263  6       37   1,306
 H       10.3   -0.01  5.4  yes           yes          1,157  39      30   1,226
+I       10.3   -0.01  5.4  yes           yes          1,262  34      32   1,328
 ======  =====  =====  ===  ============  ===========  =====  ======  ===  =====
 
 Layouts B to G were judged on hold buffers and the flow's slack only. Layouts
 F and G still carried the first chain-order script, and G was a side run with a
 wider tree margin. Three more layouts between G and H mended the two faults
-above (1,208, 1,229 and 1,207 hold buffers). Layout H is the one signed off.
+above (1,208, 1,229 and 1,207 hold buffers). Layout H is the one that the
+whole sign-off with ``--record`` passed (``signoff_5.rst``). Its view check
+then failed, because the smallest port slack fell to 5.5 ps at FF and the
+check allows a view a tenth of it in pessimism. Layout I adds the input hold
+margin of ``constraints/repair.sdc`` (10 ps more at the functional inputs
+than at internal pins, read by the repair stages only), which costs 102 hold
+buffers on the input paths. Layout I is the one released.
 
-The census of layout H is below (``make hold-census``).
+The census of layout I is below (``make hold-census``).
 
 ===========================  ==========  ============  ===  ====
 first cell past the buffers  clock tree  global route  ECO  all
 ===========================  ==========  ============  ===  ====
-SI pin of a scan flop        382         13            1    396
-D pin of a flop              389         0             1    390
-SRAM input pin               294         15            28   337
-other logic                  92          11            0    103
-all                          1157        39            30   1226
+SI pin of a scan flop        387         6             2    395
+D pin of a flop              473         5             0    478
+SRAM input pin               325         10            29   364
+other logic                  77          13            1    91
+all                          1262        34            32   1328
 ===========================  ==========  ============  ===  ====
+
+Of the scan hops, 11,770 share a leaf net and 10 of those are padded, and 361
+of the 2,818 hops across leaf nets are padded, with 382 buffers. The rest of
+the buffers are on data pins and SRAM inputs, 368 of them from the front gate
+to the cache gate (the prefetcher's and coordinate generator's registers into
+the tile cache and its SRAMs, across two root-gate branches), and 411 on the
+input port paths. The clock plan was left as it is.
 
 The final figures against release 1.0 are in ``release_1_1.rst``.

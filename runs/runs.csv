@@ -20,3 +20,4 @@ hold_1_diagnosis,whole RTL LANES 3,11_eco,27.7,0.0,11.8,0,0,10542.8,56.3,census 
 hold_2_scan_order,whole RTL LANES 3,11_eco,27.9,0.0,13.2,0,0,n/a,n/a,scan chains ordered by the clock tree after it stands; hops within a leaf net 4596 to 11770; hold buffers 4543 to 3129 (scan inputs 2673 to 1014); margins unchanged
 hold_3_margins,whole RTL LANES 3,11_eco,28.2,0.0,5.7,0,0,10289.4,55.7,hold margins from measured estimate errors (tree 10.3 ps; global route misses only; ECO 5.4 ps); repair pads only pins under the margin; delay cells for hold; hold buffers 3129 to 1226 (0.90%); sign-off slack 36.3 / 3.0 ps
 signoff_5,whole RTL LANES 3,11_eco,36.3,0.0,3.0,0,0,10289.4,55.7,SIGNOFF PASS with --record: 29 passed with the rebuilt views; view check failed on one setup arc at each corner (pessimism over a tenth of the smallest port slack); input hold margin added after it
+release_1_1,whole RTL LANES 3,11_eco,17.7,0.0,3.1,0,0,10300.1,55.7,SIGNOFF PASS with --release: 30 passed (rebuilt views and record included); own scripts pass; hold buffers 4543 to 1328 (0.98%); views, clock report, hold report, view check, census and power by class from the released database; built commit 6978294

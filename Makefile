@@ -15,7 +15,7 @@ SOURCE_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD
 all: place
 
 help:
-	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views ci signoff own-checks own-faults"
+	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes ci signoff own-checks own-faults"
 
 -include $(wildcard tools/*.mk)
 -include flow/flow.mk

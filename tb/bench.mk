@@ -5,32 +5,35 @@
 BENCH_DIR    := $(BUILD)/bench
 BENCH_TOP    := islander_eis_tb
 BENCH_PERIOD := 0.943
-BENCH_RTL    := $(sort $(wildcard rtl/*.sv))
+
+# The level's design file names its RTL, the bench's macros and the folders of its cases
+bench_json    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
+BENCH_RTL     := $(sort $(call bench_json,["files"]))
+BENCH_DEFINES := $(call bench_json,["bench"].get("defines") or [])
+BENCH_DATA    := $(call bench_json,["bench"]["data"])
+
 BENCH_TB     := tb/bench_clocks.sv tb/axi_memory.sv tb/axi_read_checker.sv \
                 tb/axi_write_checker.sv tb/imu_driver.sv tb/ring_master.sv \
                 tb/islander_eis_tb.sv
 BENCH_CELLS  := tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/fakeram_256x64.sv \
                 tb/cells/fakeram7_64x21.sv
 BENCH_FILES  := $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)
-BENCH_CASES  := $(wildcard tests/cases/*/*.hex)
+BENCH_CASES  := $(foreach folder,$(BENCH_DATA),$(wildcard $(folder)/*/*.hex))
 
 # Runs, each named by its plusargs, test=stress,seed=1 for +test=stress +seed=1
 BENCH_RUNS   := workload angles shutter frame stress,seed=1 abort clk_reset ring_reset \
                 ring_handshake registers history warm
 
-.PHONY: bench bench-open bench-four-state cases
-
-cases:
-	python3 tests/make_cases.py
+.PHONY: bench bench-open bench-four-state cases cases-check cases-check-fault
 
 $(BENCH_DIR)/build/$(BENCH_TOP): $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/build
-	@$(call sim_build,$(BENCH_TOP),$(BENCH_DIR)/build,$(BENCH_FILES)) \
+	@$(call sim_build,$(BENCH_TOP),$(BENCH_DIR)/build,$(BENCH_FILES),$(BENCH_DEFINES)) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 $(BENCH_DIR)/open/$(BENCH_TOP): $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/open
-	@$(call sim_build_open,$(BENCH_TOP),$(BENCH_DIR)/open,$(BENCH_FILES)) \
+	@$(call sim_build_open,$(BENCH_TOP),$(BENCH_DIR)/open,$(BENCH_FILES),$(BENCH_DEFINES)) \
 	  > $(BENCH_DIR)/open.log 2>&1 || { tail -30 $(BENCH_DIR)/open.log; exit 1; }
 
 # Every run from the project's root. A run passes when its last line is BENCH PASS,
@@ -58,4 +61,47 @@ bench-open: $(BENCH_DIR)/open/$(BENCH_TOP) $(BENCH_CASES)
 
 bench-four-state: $(BENCH_CASES)
 	@mkdir -p $(BENCH_DIR)
-	$(call bench_all,$(call sim_four_state,$(BENCH_TOP),1,$(BENCH_FILES),),four_state_)
+	$(call bench_all,$(call sim_four_state,$(BENCH_TOP),1,$(BENCH_FILES),,$(BENCH_DEFINES)),four_state_)
+
+# ---------------------------------------------------------------------------
+# Case data
+# ---------------------------------------------------------------------------
+
+# The derivative's cases are generated at its four lanes, into a folder of their own.
+CASES_LANES := $(if $(filter islander_eis_l4,$(DESIGN)),4,3)
+CASES_DIR   := $(if $(filter islander_eis_l4,$(DESIGN)),tests/cases/l4,tests/cases)
+CASES_BUILT := $(BENCH_DIR)/cases
+
+cases:
+	python3 tests/make_cases.py$(if $(filter-out 3,$(CASES_LANES)), --lanes $(CASES_LANES) --out $(CASES_DIR))
+
+# cases_compare(BUILT, COMMITTED): every case folder that the generator writes, byte for byte
+define cases_compare
+	@rm -rf $(1)
+	@python3 tests/make_cases.py --lanes $(CASES_LANES) --out $(1) > $(1).log
+	@built=$$(ls $(1) | wc -l); \
+	 committed=$$(find $(2) -mindepth 2 -maxdepth 2 -name regs.hex | wc -l); \
+	 different=0; \
+	 for folder in $(1)/*/; do \
+	   name=$$(basename $$folder); \
+	   diff -r $$folder $(2)/$$name > /dev/null 2>&1 || { echo "MISS  case $$name"; different=$$((different + 1)); }; \
+	 done; \
+	 if [ $$built -eq 0 ] || [ $$different -ne 0 ] || [ $$built -ne $$committed ]; then \
+	   echo "cases-check: FAIL, $$different of $$built cases differ from $(2), which holds $$committed"; exit 1; fi; \
+	 echo "cases-check: PASS, $$built cases in $(2) as generated"
+endef
+
+cases-check:
+	$(call cases_compare,$(CASES_BUILT),$(CASES_DIR))
+
+# Every digit of the last expected word of warm0 moved on by one, in a copy of the committed cases.
+cases-check-fault:
+	@rm -rf $(BENCH_DIR)/faults/cases
+	@mkdir -p $(BENCH_DIR)/faults/cases
+	@for folder in $(CASES_DIR)/*/; do cp -r $$folder $(BENCH_DIR)/faults/cases/; done
+	@sed -i '$$ y/0123456789abcdef/123456789abcdef0/' $(BENCH_DIR)/faults/cases/warm0/expect.hex
+	@if $(MAKE) --no-print-directory cases-check CASES_DIR=$(BENCH_DIR)/faults/cases \
+	  CASES_BUILT=$(BENCH_DIR)/faults/built > $(BENCH_DIR)/faults/cases.log 2>&1; then \
+	  echo "cases-check-fault: the changed case passed"; exit 1; fi
+	@grep "^MISS  case warm0" $(BENCH_DIR)/faults/cases.log
+	@echo "cases-check-fault: the changed case is caught"

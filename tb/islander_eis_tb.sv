@@ -6,9 +6,13 @@
 
 module islander_eis_tb;
 
-  // The top level's default LANES, which tests/make_cases.py also assumes.
+  // The level's LANES, at which tests/make_cases.py generates its cases.
   // One write port per output buffer caps the peak at four samples a cycle.
+`ifdef ISLANDER_EIS_L4
+  localparam int LANES = 4;
+`else
   localparam int LANES = 3;
+`endif
   // A row of 32 outputs takes ceil(32 / LANES) groups, one a cycle, and the
   // packer's write port takes at most four samples a cycle.
   localparam int ROW_GROUPS = (32 + LANES - 1) / LANES;
@@ -102,7 +106,11 @@ module islander_eis_tb;
     .ring_clk (ring_clk)
   );
 
+`ifdef ISLANDER_EIS_L4
+  islander_eis_l4 dut (
+`else
   islander_eis dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -324,7 +332,11 @@ module islander_eis_tb;
   endtask
 
   function automatic string case_file(input string name, input string file);
+`ifdef ISLANDER_EIS_L4
+    return $sformatf("tests/cases/l4/%s/%s", name, file);
+`else
     return $sformatf("tests/cases/%s/%s", name, file);
+`endif
   endfunction
 
   // -------------------------------------------------------------------------

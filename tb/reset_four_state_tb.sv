@@ -4,6 +4,13 @@
 
 `timescale 1ns / 1ps
 
+// Path to the block's units, which the derivative's wrapper holds as u_core
+`ifdef ISLANDER_EIS_L4
+  `define CORE dut.u_core
+`else
+  `define CORE dut
+`endif
+
 module reset_four_state_tb;
 
   localparam int RESET_CYCLES = 24;
@@ -33,7 +40,11 @@ module reset_four_state_tb;
   );
 
   // Nothing arrives on any port, so no frame runs.
+`ifdef ISLANDER_EIS_L4
+  islander_eis_l4 dut (
+`else
   islander_eis dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -92,7 +103,7 @@ module reset_four_state_tb;
   initial begin
     if ($test$plusargs("deposit")) begin
       $assertoff(0, dut);
-      wait (dut.rst === 1'b1);
+      wait (`CORE.rst === 1'b1);
       $asserton(0, dut);
       $display("%0.1f ns: design assertions on from the first cycle of reset", $realtime);
     end
@@ -102,13 +113,13 @@ module reset_four_state_tb;
   // can open the root clock gates. The simulator starts the gated units at all ones.
   initial begin
     if ($test$plusargs("deposit")) begin
-      force dut.u_pass_controller.busy     = 1'b0;
-      force dut.u_pass_controller.sweeping = 1'b0;
-      force dut.u_pass_controller.aborting = 1'b0;
+      force `CORE.u_pass_controller.busy     = 1'b0;
+      force `CORE.u_pass_controller.sweeping = 1'b0;
+      force `CORE.u_pass_controller.aborting = 1'b0;
       #0.1;
-      release dut.u_pass_controller.busy;
-      release dut.u_pass_controller.sweeping;
-      release dut.u_pass_controller.aborting;
+      release `CORE.u_pass_controller.busy;
+      release `CORE.u_pass_controller.sweeping;
+      release `CORE.u_pass_controller.aborting;
       $display("%0.1f ns: frame-in-flight state deposited to 0", $realtime);
     end
   end
@@ -116,12 +127,12 @@ module reset_four_state_tb;
 `ifdef RESET_GATES_SHUT
   // Fault case: the root gates lose their reset term and open only for a frame in flight.
   initial begin
-    force dut.u_front_gate.u_icg.ENA  = dut.u_pass_controller.busy | dut.u_pass_controller.sweeping
-                                       | dut.u_pass_controller.aborting;
-    force dut.u_cache_gate.u_icg.ENA  = dut.u_pass_controller.busy | dut.u_pass_controller.sweeping
-                                       | dut.u_pass_controller.aborting;
-    force dut.u_packer_gate.u_icg.ENA = dut.u_pass_controller.busy | dut.u_pass_controller.sweeping
-                                       | dut.u_pass_controller.aborting;
+    force `CORE.u_front_gate.u_icg.ENA  = `CORE.u_pass_controller.busy | `CORE.u_pass_controller.sweeping
+                                         | `CORE.u_pass_controller.aborting;
+    force `CORE.u_cache_gate.u_icg.ENA  = `CORE.u_pass_controller.busy | `CORE.u_pass_controller.sweeping
+                                         | `CORE.u_pass_controller.aborting;
+    force `CORE.u_packer_gate.u_icg.ENA = `CORE.u_pass_controller.busy | `CORE.u_pass_controller.sweeping
+                                         | `CORE.u_pass_controller.aborting;
     $display("fault: root clock gates shut during reset");
   end
 `endif
@@ -211,17 +222,17 @@ module reset_four_state_tb;
       check_ring_output("ring after reset");
     end
 
-    if (dut.u_pass_controller.sweeping !== 1'b0)
+    if (`CORE.u_pass_controller.sweeping !== 1'b0)
       miss("sweep", "the tag sweep after reset has not ended");
 
     // root gates shut once the sweep is over, with no frame started
     for (int cycle = 0; cycle < GATE_CYCLES; cycle++) begin
       @(negedge clk);
-      expect_level("front gate enable", dut.u_front_gate.u_icg.ENA, 1'b0,
+      expect_level("front gate enable", `CORE.u_front_gate.u_icg.ENA, 1'b0,
                    $sformatf("cycle %0d after the sweep", cycle));
-      expect_level("cache gate enable", dut.u_cache_gate.u_icg.ENA, 1'b0,
+      expect_level("cache gate enable", `CORE.u_cache_gate.u_icg.ENA, 1'b0,
                    $sformatf("cycle %0d after the sweep", cycle));
-      expect_level("packer gate enable", dut.u_packer_gate.u_icg.ENA, 1'b0,
+      expect_level("packer gate enable", `CORE.u_packer_gate.u_icg.ENA, 1'b0,
                    $sformatf("cycle %0d after the sweep", cycle));
     end
 

@@ -13,7 +13,11 @@ module scan_shift_tb;
   logic [7:0] scan_out;
 
   // Both clocks are one 10 ns clock in shift, so a lockup latch hands its bit on in the same cycle.
+`ifdef ISLANDER_EIS_L4
+  islander_eis_l4 dut (
+`else
   islander_eis dut (
+`endif
     .clk            (clk),
     .rst_n          (1'b0),
     .ring_clk       (clk),

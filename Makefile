@@ -3,9 +3,26 @@
 # ---------------------------------------------------------------------------
 
 SHELL        := /bin/bash
-DESIGN       := islander_eis
-BUILD        := build
 THREADS      ?= 4
+
+# Levels: the base block, and its four-lane derivative (make DESIGN=islander_eis_l4 ...). The base
+# builds in build/, a derivative in a folder of its own under it, with its own layout settings.
+DESIGN       ?= islander_eis
+LEVELS       := islander_eis islander_eis_l4
+ifeq ($(filter $(DESIGN),$(LEVELS)),)
+$(error DESIGN must be one of $(LEVELS))
+endif
+ifeq ($(DESIGN),islander_eis)
+DESIGN_JSON  := design.json
+BUILD        := build
+FLOW_CONFIG  := flow/config.tcl
+else
+DESIGN_JSON  := designs/$(DESIGN).json
+BUILD        := build/$(DESIGN)
+FLOW_CONFIG  := flow/$(DESIGN)/config.tcl
+endif
+SIGNOFF_OUT  := build/signoff/$(DESIGN)
+export DESIGN_JSON FLOW_CONFIG
 
 # The commit that a generated report names. Files that the reports themselves write (runs/, doc/
 # and the README) do not make the source tree dirty.
@@ -15,7 +32,7 @@ SOURCE_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD
 all: place
 
 help:
-	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes ci signoff own-checks own-faults"
+	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes select-paths setup-paths gds-fault cases-check ci signoff own-checks own-faults (DESIGN=islander_eis or islander_eis_l4)"
 
 -include $(wildcard tools/*.mk)
 -include flow/flow.mk
@@ -29,6 +46,8 @@ help:
 -include scripts/pictures.mk
 -include scripts/abstract.mk
 -include scripts/census.mk
+-include scripts/gds.mk
+-include scripts/setup_paths.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -37,8 +56,17 @@ help:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci signoff-ci
-ci: model-test signoff-ci flow-ci
+# The base level runs the models, the lock and its own checks; each derivative then runs its
+# bench, coverage, mutants and flow through placement.
+.PHONY: ci signoff-ci ci-derivatives
+ifeq ($(DESIGN),islander_eis)
+ci: model-test signoff-ci flow-ci ci-derivatives
+else
+ci: signoff-ci flow-ci
+endif
+
+ci-derivatives:
+	$(MAKE) --no-print-directory ci DESIGN=islander_eis_l4 CI_CHECKS=design,bench,coverage,mutants
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)

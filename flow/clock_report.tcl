@@ -40,7 +40,10 @@ if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
 # ---------------------------------------------------------------- branches
 # A clock net belongs to the root gate or the clock port that it is traced back to, through
 # buffers, inverters and fine clock gates.
-set root_gates {u_front_gate.u_icg "front gate" u_cache_gate.u_icg "cache gate" u_packer_gate.u_icg "packer gate"}
+set root_gates {}
+foreach {unit label} {front "front gate" cache "cache gate" packer "packer gate"} {
+  lappend root_gates ${hierarchy_prefix}u_${unit}_gate.u_icg $label
+}
 proc branch_of {net} {
   global branch root_gates
   set name [$net getName]

@@ -2,6 +2,10 @@
 # config.tcl : layout settings of Islander-EIS by flow stage
 # ---------------------------------------------------------------------------
 
+# ---------------------------------------------------------------- design
+# Prefix of the core's instance names in the flat netlist
+set hierarchy_prefix ""
+
 # ---------------------------------------------------------------- floorplan
 set core_utilization   0.52
 set core_aspect        1.5

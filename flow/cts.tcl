@@ -44,9 +44,9 @@ set gate_x [expr {[$core xMin] + ($centre_x - [$core xMin]) / $site_pitch * $sit
 
 set root_gates {}
 foreach name {front cache packer} {
-  set inst [$block findInst u_${name}_gate.u_icg]
+  set inst [$block findInst ${hierarchy_prefix}u_${name}_gate.u_icg]
   if {$inst eq "NULL"} {
-    error "cts: no root clock gate u_${name}_gate.u_icg"
+    error "cts: no root clock gate ${hierarchy_prefix}u_${name}_gate.u_icg"
   }
   lappend root_gates $inst
 }

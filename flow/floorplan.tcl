@@ -41,6 +41,13 @@ set sites [expr {round($core_width / $site_width)}]
 puts [format "floorplan: cells %.0f um2, taps %.0f um2, macros %.0f um2, core %d rows x %d sites" \
   $cell_area $tap_area $macro_area $rows $sites]
 
+# A block whose outline is fixed keeps its rows and sites whatever the netlist now gives.
+if {[info exists core_rows]} {
+  set rows  $core_rows
+  set sites $core_sites
+  puts "floorplan: outline fixed at $rows rows x $sites sites"
+}
+
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 align_tracks

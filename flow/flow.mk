@@ -27,8 +27,8 @@ SYNTH_DONT_USE  := $(DONT_USE_CELLS) SDF* DLL*
 CLOCK_GATE_CELL := ICGx2_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- design
-ifneq ($(wildcard design.json),)
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 else
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 endif
@@ -38,6 +38,11 @@ FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_DIR  := $(BUILD)/flow
 NETLIST   := $(FLOW_DIR)/synth/$(DESIGN).v
+
+# A derivative names the block's instances under the prefix of its settings, and its fault cases
+# carry the level's suffix (clock_late_macro_l4.sed).
+HIERARCHY_PREFIX := $(subst ",,$(shell sed -n 's/^set hierarchy_prefix *//p' $(FLOW_CONFIG)))
+CASE_LEVEL       := $(patsubst islander_eis%,%,$(DESIGN))
 
 export DESIGN THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
 export DONT_USE_CELLS SYNTH_DONT_USE CLOCK_GATE_CELL RTL_FILES UNITS FUNC_SDC SHIFT_SDC FLOW_DIR NETLIST
@@ -60,7 +65,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-FLOW_SCRIPTS := flow/setup.tcl flow/config.tcl
+FLOW_SCRIPTS := flow/setup.tcl $(FLOW_CONFIG)
 
 $(FLOW_DIR)/synth.sha256: FORCE
 	$(call stamp,synth,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC),$(SLOW_LIBS) $(MACRO_SLOW_LIBS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(UNITS) $(THREADS))
@@ -110,7 +115,7 @@ $(FLOW_DIR)/reports/%_summary.txt: $(FLOW_DIR)/%.odb flow/stage_report.tcl
 # ---------------------------------------------------------------- clock report
 # Arrivals at every clock sink, one corner a session, after the tree and after routing.
 CLOCK_STAGES  := 8_cts $(FINAL_STAGE)
-CLOCK_REPORT   = python3 scripts/clock_report.py --config flow/config.tcl
+CLOCK_REPORT   = python3 scripts/clock_report.py --config $(FLOW_CONFIG)
 
 $(FLOW_DIR)/reports/clock_%_slow.tsv: $(FLOW_DIR)/%.odb flow/clock_report.tcl
 	$(call run,clock_$*_slow,flow/clock_report.tcl,CLOCK_STAGE=$* CLOCK_CORNER=slow CLOCK_TSV=$@)
@@ -129,7 +134,7 @@ clock-report: $(foreach stage,$(CLOCK_STAGES),$(FLOW_DIR)/reports/clock_$(stage)
 # The report must fail on a routed table in which one SRAM clock pin arrives at 420 ps.
 clock-report-fault: $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_slow.tsv $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_fast.tsv
 	@mkdir -p $(FLOW_DIR)/tests
-	@sed -f tests/cases/clock_late_macro.sed $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_slow.tsv \
+	@sed -f tests/cases/clock_late_macro$(CASE_LEVEL).sed $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_slow.tsv \
 	  > $(FLOW_DIR)/tests/clock_late_macro.tsv
 	@if cmp -s $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_slow.tsv $(FLOW_DIR)/tests/clock_late_macro.tsv; then \
 	  echo "clock-report-fault: the case changed nothing"; exit 1; fi
@@ -137,20 +142,44 @@ clock-report-fault: $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_slow.tsv $(FLOW_DIR
 	  $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_fast.tsv > /dev/null; then \
 	  echo "clock-report-fault: the late pin passed"; exit 1; fi
 	@grep "^MISS" $(FLOW_DIR)/tests/clock_late_macro.txt
-	@grep -q "^MISS  slow: insertion 420.0 ps at u_tile_cache.u_bank_r7_c1.u_macro/clk over 350" \
+	@grep -q "^MISS  slow: insertion 420.0 ps at $(HIERARCHY_PREFIX)u_tile_cache.u_bank_r7_c1.u_macro/clk over 350" \
 	  $(FLOW_DIR)/tests/clock_late_macro.txt
 	@echo "clock-report-fault: the late pin is caught"
 
 # ---------------------------------------------------------------- layout stream
 # KLayout reads the LEFs by paths relative to the DEF, so the technology file is made at run time
 # beside the DEF. The fakerams have no layout and stay empty cells.
-GDS          := $(FLOW_DIR)/$(DESIGN).gds
-KLAYOUT_TECH := $(FLOW_DIR)/klayout.lyt
-CELL_GDS     := $(foreach tag,$(LEF_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS             := $(FLOW_DIR)/$(DESIGN).gds
+KLAYOUT_TECH    := $(FLOW_DIR)/klayout.lyt
+CELL_GDS        := $(foreach tag,$(LEF_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
 
-$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+# The technology file is made on every run and replaced only when its text changes, so that one
+# left from another build path is rewritten and a current one does not stream the GDS again.
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt FORCE
+	@mkdir -p $(FLOW_DIR)
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@.new \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FLOW_DIR)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# gds_stream(DEF, technology file, GDS, log)
+gds_stream = GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$$(realpath $(1)) \
+  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(3) -rd tech_file=$(2) \
+  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(4) 2>&1
+
+# A LEF that the technology file points past is skipped with warnings only, and the stream then
+# lacks its cells and vias. So every warning stops the stage, except the DEF units line that each
+# run prints and the fakerams left empty on purpose.
+GDS_EXPECTED := -e '^Warning: DEF UNITS does not match reader DBU ' \
+                -e '^\[WARNING\] LEF Cell .$(GDS_ALLOW_EMPTY). ignored\. Matches GDS_ALLOW_EMPTY\.'
+
+# gds_check(log): the unexpected warnings go to LOG_warnings.txt, and are counted by kind
+gds_check = ( test -s $(1) || { echo "gds: $(1) is missing or empty"; exit 1; }; \
+  grep -iE 'warning|error' $(1) | grep -vE $(GDS_EXPECTED) > $(1:.log=_warnings.txt); \
+  test -s $(1:.log=_warnings.txt) || { rm -f $(1:.log=_warnings.txt); exit 0; }; \
+  echo "gds: $$(wc -l < $(1:.log=_warnings.txt)) unexpected warnings in $(1), cells, macros or vias may be missing"; \
+  cut -d: -f1-2 $(1:.log=_warnings.txt) | sort | uniq -c | sort -rn | head; \
+  head -3 $(1:.log=_warnings.txt); exit 1 )
 
 # The stream is written once more without its library and structure times, so that the same DEF
 # always gives the same GDS and views.txt can list a checksum that repeats.
@@ -158,12 +187,9 @@ GDS_STAMPED := $(FLOW_DIR)/$(DESIGN)_stamped.gds
 
 $(GDS): $(FLOW_DIR)/$(FINAL_STAGE).odb $(KLAYOUT_TECH) scripts/gds_fixed_time.py
 	@echo gds
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$$(realpath $(FINAL_DEF)) \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(GDS_STAMPED) -rd tech_file=$(KLAYOUT_TECH) \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	@$(call gds_stream,$(FINAL_DEF),$(KLAYOUT_TECH),$(GDS_STAMPED),$(FLOW_DIR)/logs/gds.log) \
 	  || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
-	@if grep -qiE "error|unknown via|via .*not found" $(FLOW_DIR)/logs/gds.log; then \
-	  grep -iE "error|unknown via|via .*not found" $(FLOW_DIR)/logs/gds.log | head; exit 1; fi
+	@$(call gds_check,$(FLOW_DIR)/logs/gds.log) || { rm -f $(GDS_STAMPED); exit 1; }
 	@python3 scripts/gds_fixed_time.py $(GDS_STAMPED) $@ >> $(FLOW_DIR)/logs/gds.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@rm $(GDS_STAMPED)
@@ -188,6 +214,15 @@ $(ROUTED_PNG): $(FLOW_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 $(CLOCK_PNG): $(FLOW_DIR)/$(FINAL_STAGE).odb flow/clock_picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=500 \
 	  openroad -no_init -exit flow/clock_picture.tcl > $(FLOW_DIR)/logs/picture_clock.log 2>&1
+
+# ---------------------------------------------------------------- select paths
+# The worst path from any bank to each lane's operand registers, at SS on the routed design.
+SELECT_REPORT := $(FLOW_DIR)/reports/select_paths.txt
+
+.PHONY: select-paths
+select-paths: $(FLOW_DIR)/reports/$(FINAL_STAGE)_summary.txt flow/select_paths.tcl
+	$(call run,select_paths,flow/select_paths.tcl,SELECT_STAGE=$(FINAL_STAGE) SELECT_REPORT=$(SELECT_REPORT))
+	@grep -E "^lane|^Startpoint|slack" $(SELECT_REPORT)
 
 # ---------------------------------------------------------------- targets
 .PHONY: synth floorplan place cts route gds flow-checks flow-ci
@@ -261,7 +296,9 @@ views: $(GDS) $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
 
 # ---------------------------------------------------------------- committed views
 # The small views are committed under views/ and sign-off compares them with those just built. The
-# GDS, netlist and extracted wires are committed only as their lines in views.txt.
+# GDS, netlist and extracted wires are committed only as their lines in views.txt. A derivative's
+# views go to a folder of their own.
+VIEWS_COMMIT_DIR := $(if $(filter islander_eis,$(DESIGN)),views,views/$(DESIGN))
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib func.sdc shift.sdc func_views.sdc views.txt
 
 .PHONY: views-commit
@@ -270,9 +307,9 @@ views-commit: views
 	  head -1 $(VIEWS_DIR)/$$view | grep -qF "$(VIEW_HEADER)" \
 	    || { echo "views-commit: $(VIEWS_DIR)/$$view has no header"; exit 1; }; \
 	done
-	@mkdir -p views
-	@cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
-	@echo "views-commit: $(words $(COMMITTED_VIEWS)) views copied to views/"
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	@cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_COMMIT_DIR)/
+	@echo "views-commit: $(words $(COMMITTED_VIEWS)) views copied to $(VIEWS_COMMIT_DIR)/"
 
 # ---------------------------------------------------------------- sign-off
 # Every result is rebuilt where its inputs changed and the hand-off views are written, so that the
@@ -285,7 +322,8 @@ SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS ?= clock-report clock-report-fault check-floorplan check-floorplan-fault own-checks own-faults \
                    soc-feed-points-check soc-feed-points-fault hold-branches hold-branches-fault \
                    clock-document clock-document-fault abstract-check abstract-check-fault pictures \
-                   hold-census hold-census-fault power-classes power-classes-fault
+                   hold-census hold-census-fault power-classes power-classes-fault gds-fault select-paths \
+                   cases-check cases-check-fault setup-paths-fault
 SIGNOFF_LAYOUT  := OWN_DEF=$(FINAL_DEF) OWN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v OWN_SPEF=$(FLOW_DIR)/$(FINAL_STAGE).spef \
                    CLOCK_HOLD_FRAGMENT=$(BUILD)/handoff/hold_branches.rst
 

@@ -16,7 +16,10 @@ set block [ord::get_db_block]
 read_spef $flow_dir/$stage_input.spef
 
 # ---------------------------------------------------------------- branches
-set root_gates {u_front_gate.u_icg "front gate" u_cache_gate.u_icg "cache gate" u_packer_gate.u_icg "packer gate"}
+set root_gates {}
+foreach {unit label} {front "front gate" cache "cache gate" packer "packer gate"} {
+  lappend root_gates ${hierarchy_prefix}u_${unit}_gate.u_icg $label
+}
 set branches   {"ungated root" "front gate" "cache gate" "packer gate" ring_clk}
 
 proc branch_of {net} {
@@ -103,8 +106,8 @@ foreach branch $branches {
 
 # ---------------------------------------------------------------- SRAM groups
 set groups [list \
-  banks            16 [get_cells -filter "ref_name == $bank_master" u_tile_cache.u_bank_r*_c*.u_macro] \
-  "output buffers" 2  [get_cells -filter "ref_name == $bank_master" u_output_packer.*] \
+  banks            16 [get_cells -filter "ref_name == $bank_master" ${hierarchy_prefix}u_tile_cache.u_bank_r*_c*.u_macro] \
+  "output buffers" 2  [get_cells -filter "ref_name == $bank_master" ${hierarchy_prefix}u_output_packer.*] \
   tags             4  [get_cells -filter "ref_name == $tag_master" *]]
 foreach {group count cells} $groups {
   if {[llength $cells] != $count} {

@@ -22,7 +22,10 @@ if {[file exists $flow_dir/$stage_input.spef]} {
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- clock branches
-set root_gates {u_front_gate.u_icg "front gate" u_cache_gate.u_icg "cache gate" u_packer_gate.u_icg "packer gate"}
+set root_gates {}
+foreach {unit label} {front "front gate" cache "cache gate" packer "packer gate"} {
+  lappend root_gates ${hierarchy_prefix}u_${unit}_gate.u_icg $label
+}
 
 proc branch_of {net} {
   global net_branch root_gates

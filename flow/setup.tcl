@@ -2,7 +2,7 @@
 # setup.tcl : reads the kit, the design and its constraints
 # ---------------------------------------------------------------------------
 
-source flow/config.tcl
+source $::env(FLOW_CONFIG)
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 

@@ -33,7 +33,8 @@ CLASSES = [
     ("added",                "added in layout",      "#a0a0a0"),
 ]
 
-# The netlist is flat, and every instance keeps its RTL path up to the first dot as a prefix.
+# The netlist is flat, and every instance keeps its RTL path up to the first dot as a prefix. A
+# derivative that wraps the block puts its own prefix (--prefix) before that path.
 PREFIXES = {
     "u_imu_ingress":          "imu_ingress",
     "u_roll_estimator":       "roll_estimator",
@@ -149,8 +150,9 @@ def read_lefs(paths):
 class Design:
     """Placed cells, macros, the nets of added cells and the signal wires of one DEF."""
 
-    def __init__(self, path, masters, widths):
+    def __init__(self, path, masters, widths, prefix=""):
         self.masters = masters
+        self.prefix = prefix
         self.widths = widths
         self.half = {}
         self.dbu = None
@@ -253,8 +255,8 @@ class Design:
 
     def classify(self):
         """Unit of every cell named by the RTL, 'added' for the layout's own, None where unknown."""
-        self.kind = {name: unit_of(name) for name in self.cells}
-        self.kind.update((name, unit_of(name)) for name, _, _ in self.macros)
+        self.kind = {name: unit_of(name, self.prefix) for name in self.cells}
+        self.kind.update((name, unit_of(name, self.prefix)) for name, _, _ in self.macros)
 
     # ---------------------------------------------------------------- nets
     def net_line(self, words):
@@ -339,14 +341,24 @@ class Design:
                 index += 1
 
 
-def unit_of(name):
+def rtl_path(name, prefix):
+    """Name without escapes and without the derivative's prefix, None where the prefix is missing."""
     plain = name.replace("\\", "")
-    head = plain.split(".")[0]
-    if head in PREFIXES:
-        return PREFIXES[head]
-    if LANE.match(head):
-        return "bilinear_lane"
-    if TOP_GLUE.match(plain):
+    return plain[len(prefix):] if plain.startswith(prefix) else None
+
+
+def unit_of(name, prefix=""):
+    plain = name.replace("\\", "")
+    path = rtl_path(name, prefix)
+    if path is not None:
+        head = path.split(".")[0]
+        if head in PREFIXES:
+            return PREFIXES[head]
+        if LANE.match(head):
+            return "bilinear_lane"
+
+    # Synthesis names the top-level glue of a flattened wrapper without the prefix.
+    if TOP_GLUE.match(plain) or (path is not None and TOP_GLUE.match(path)):
         return "top"
     if ADDED.match(plain):
         return "added"
@@ -544,17 +556,19 @@ def main():
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
     parser.add_argument("--max-unknown", type=int, default=20, help="most cells of no known unit")
+    parser.add_argument("--prefix", default="", help="instance prefix of the block's units in a derivative")
     parser.add_argument("lefs", nargs="+", help="technology, cell and macro LEFs")
     arguments = parser.parse_args()
 
     masters, widths = read_lefs(arguments.lefs)
-    design = Design(arguments.def_file, masters, widths)
+    design = Design(arguments.def_file, masters, widths, arguments.prefix)
     classes = attribute(design)
     unknown = Counter()
     for name in design.cells:
         unit = design.kind[name]
         if unit is None:
-            unknown[name.replace("\\", "").split(".")[0]] += 1
+            path = rtl_path(name, arguments.prefix)
+            unknown[(name.replace("\\", "") if path is None else path).split(".")[0]] += 1
             classes[name] = "added"
         elif unit != "added":
             classes[name] = unit

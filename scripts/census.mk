@@ -21,8 +21,8 @@ $(CENSUS_DIR)/hold_buffers.tsv: $(FLOW_DIR)/$(CENSUS_STAGE).odb flow/hold_census
 ESTIMATE_DIR     := $(BUILD)/census/estimate
 ESTIMATES        ?= 8_cts-placement 9_global_route-global_routing 10_route-extracted $(FINAL_STAGE)-extracted
 HOLD_ESTIMATE     = python3 scripts/hold_estimate.py
-SIGNOFF_RUN_DIR  ?= $(BUILD)/signoff/$(DESIGN)
-TREE_HOLD_MARGIN  = $(shell sed -n 's/^set cts_hold_margin *//p' flow/config.tcl)
+SIGNOFF_RUN_DIR  ?= $(SIGNOFF_OUT)
+TREE_HOLD_MARGIN  = $(shell sed -n 's/^set cts_hold_margin *//p' $(FLOW_CONFIG))
 
 $(ESTIMATE_DIR)/%.tsv: flow/hold_estimate.tcl FORCE
 	@mkdir -p $(ESTIMATE_DIR)

@@ -2,7 +2,7 @@
 # checks.mk : the project's own checks of the layout
 # ---------------------------------------------------------------------------
 
-FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --config flow/config.tcl
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --config $(FLOW_CONFIG)
 FLOORPLAN_LEFS   = $(CELL_LEFS) $(MACRO_LEFS)
 FAULT_DIR        = $(FLOW_DIR)/tests
 

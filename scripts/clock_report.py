@@ -39,6 +39,11 @@ def read_config(path):
     return settings
 
 
+# A derivative places the block's units under a prefix, which its configuration gives.
+def hierarchy_prefix(settings):
+    return settings.get("hierarchy_prefix", "").strip('"{}')
+
+
 def parse_row(columns, fields):
     row = {}
     for column, field in zip(columns, fields):
@@ -53,7 +58,7 @@ def parse_row(columns, fields):
     return row
 
 
-def read_arrivals(path):
+def read_arrivals(path, prefix=""):
     """Header facts and the sink, gate and slew tables of one corner and mode."""
     facts = {"clock": {}}
     tables = {name: [] for name, _ in TABLES.values()}
@@ -109,15 +114,15 @@ def read_arrivals(path):
         if not any(sink["branch"] == branch for sink in tables["sinks"]):
             raise TableError(f"{path} lists no sink of the {branch} branch")
     roots = {gate["branch"]: gate["gate"] for gate in tables["gates"] if gate["kind"] == "root"}
-    if roots != ROOT_GATES:
+    if roots != {branch: prefix + gate for branch, gate in ROOT_GATES.items()}:
         raise TableError(f"{path}: root gates {sorted(roots.values())} are not the three of the plan")
     return facts, tables
 
 
-def read_corners(tool, paths):
+def read_corners(tool, paths, prefix=""):
     """Every table, or a message naming the first that cannot be read."""
     try:
-        return [read_arrivals(path) for path in paths]
+        return [read_arrivals(path, prefix) for path in paths]
     except TableError as error:
         raise SystemExit(f"{tool}: {error}")
 
@@ -180,13 +185,14 @@ def limits(settings):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock tree report from per-corner arrival tables")
-    parser.add_argument("--config", required=True, help="flow/config.tcl with the clock limits")
+    parser.add_argument("--config", required=True, help="layout settings with the clock limits and the hierarchy prefix")
     parser.add_argument("--out", required=True, help="report to write")
     parser.add_argument("tables", nargs="+", help="arrival tables of one stage and mode, one a corner, slow first")
     args = parser.parse_args()
 
-    max_insertion, max_skew = limits(read_config(args.config))
-    corners = read_corners("clock_report", args.tables)
+    settings = read_config(args.config)
+    max_insertion, max_skew = limits(settings)
+    corners = read_corners("clock_report", args.tables, hierarchy_prefix(settings))
     names = [facts["corner"] for facts, _ in corners]
     facts, first_tables = corners[0]
     for other, _ in corners[1:]:

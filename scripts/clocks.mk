@@ -13,16 +13,21 @@ $(FLOW_DIR)/reports/clock_%_fast_shift.tsv: $(FLOW_DIR)/%.odb flow/clock_report.
 
 # ---------------------------------------------------------------- hand-off document
 # CLOCK_HOLD_FRAGMENT names the section on hold across the branches, when one is wanted
-# ($(BUILD)/handoff/hold_branches.rst), and is made by its own rule.
+# ($(BUILD)/handoff/hold_branches.rst), and is made by its own rule. A derivative's document and
+# pictures go to a folder of their own under runs/.
+RUNS_DIR            := $(if $(filter islander_eis,$(DESIGN)),runs,runs/$(DESIGN))
 CLOCK_TABLES        := $(foreach mode,func shift,$(foreach corner,slow fast, \
                          $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_$(corner)$(if $(filter shift,$(mode)),_shift).tsv))
-CLOCK_DOCUMENT_RST  := runs/clock_report.rst
+CLOCK_DOCUMENT_RST  := $(RUNS_DIR)/clock_report.rst
 CLOCK_HOLD_FRAGMENT ?=
-CLOCK_DOCUMENT       = python3 scripts/clock_document.py --config flow/config.tcl
+CLOCK_DOCUMENT       = python3 scripts/clock_document.py --config $(FLOW_CONFIG)
+CLOCK_DOCUMENT_MAKE := make clock-document$(if $(filter-out islander_eis,$(DESIGN)), DESIGN=$(DESIGN))
 
 .PHONY: clock-document clock-document-fault
 clock-document: $(CLOCK_TABLES) $(CLOCK_HOLD_FRAGMENT)
+	@mkdir -p $(dir $(CLOCK_DOCUMENT_RST))
 	@$(CLOCK_DOCUMENT) --commit "$(SOURCE_COMMIT)" --out $(CLOCK_DOCUMENT_RST) \
+	  --picture $(RUNS_DIR)/clock_tree.png --command "$(CLOCK_DOCUMENT_MAKE)" \
 	  $(if $(CLOCK_HOLD_FRAGMENT),--hold $(CLOCK_HOLD_FRAGMENT)) $(CLOCK_TABLES)
 
 # ---------------------------------------------------------------- fault cases

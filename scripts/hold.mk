@@ -16,7 +16,7 @@ HOLD_REPORT    = python3 scripts/hold_branches.py $(foreach lib,$(HOLD_LIBERTY),
 # ---------------------------------------------------------------- tables
 # The tables depend on the extraction rather than the database. The ECO stage writes it last, and
 # the database's own rule would start the layout's content stamps.
-HOLD_INPUTS := $(FLOW_DIR)/$(HOLD_STAGE).spef flow/hold_branches.tcl flow/setup.tcl flow/config.tcl
+HOLD_INPUTS := $(FLOW_DIR)/$(HOLD_STAGE).spef flow/hold_branches.tcl flow/setup.tcl $(FLOW_CONFIG)
 
 # hold_run(mode, corner, constraints): one session, its log kept beside the tables
 define hold_run

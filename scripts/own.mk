@@ -80,8 +80,9 @@ check-hold-buffers-fault:
 	@echo "check-hold-buffers-fault: the heavy case is caught"
 
 # ---------------------------------------------------------------- idle power
+OWN_DEFINES      = $(foreach name,$(BENCH_DEFINES),$(call own_define,$(name)))
 OWN_POWER_RUN    = $(call own_netlist_run,$(BENCH_TOP) activity_window,$(OWN_GATE_FILES) $(OWN_NETLIST) \
-                   $(BENCH_TB) tb/activity_window.sv,+test=workload +period_ns=$(BENCH_PERIOD))
+                   $(BENCH_TB) tb/activity_window.sv,$(strip $(OWN_DEFINES) +test=workload +period_ns=$(BENCH_PERIOD)))
 OWN_POWER_WINDOW = $(call own_activity_window,$(BENCH_TOP).dut) +window_end_ns={end_ns}
 OWN_POWER_TCL    = THREADS=$(THREADS) TYPICAL_LIBS='$(OWN_TYPICAL_LIBS)' MACRO_TYPICAL_LIBS='$(MACRO_SLOW_LIBS)' \
                    openroad -no_init -exit scripts/idle_power.tcl
@@ -116,7 +117,7 @@ OWN_RESET_START = +deposit $(call own_start_ones,$(OWN_GATED_UNITS))
 
 # reset_run(NAME, OPTIONS): a run passes on RESET PASS with no error from the design's assertions
 define reset_run
-	$(call own_four_state,reset_four_state_tb,$(OWN_RESET_FILES),$(2)) > $(OWN_DIR)/reset/$(1).log 2>&1; \
+	$(call own_four_state,reset_four_state_tb,$(OWN_RESET_FILES),$(OWN_DEFINES) $(2)) > $(OWN_DIR)/reset/$(1).log 2>&1; \
 	  status=$$?; \
 	  grep -E "^(ERROR|MISS)" $(OWN_DIR)/reset/$(1).log | head -20; \
 	  last=$$(grep "^RESET " $(OWN_DIR)/reset/$(1).log | tail -1); \
@@ -146,7 +147,7 @@ reset-four-state-fault:
 define scan_shift
 	@mkdir -p $(OWN_DIR)/$(1)
 	@python3 scripts/scan_shift.py pattern --chains $(OWN_CHAINS) --pattern $(OWN_DIR)/$(1)/pattern.hex
-	@$(call sim_build,scan_shift_tb,$(OWN_DIR)/$(1)/build,$(OWN_GATE_FILES) $(2) tb/scan_shift_tb.sv) \
+	@$(call sim_build,scan_shift_tb,$(OWN_DIR)/$(1)/build,$(OWN_GATE_FILES) $(2) tb/scan_shift_tb.sv,$(BENCH_DEFINES)) \
 	  > $(OWN_DIR)/$(1)/build.log 2>&1 || { tail -20 $(OWN_DIR)/$(1)/build.log; exit 1; }
 	@$(OWN_DIR)/$(1)/build/scan_shift_tb +pattern=$(OWN_DIR)/$(1)/pattern.hex \
 	  +response=$(OWN_DIR)/$(1)/response.hex > $(OWN_DIR)/$(1)/shift.log 2>&1
@@ -158,10 +159,13 @@ scan-shift: $(OWN_CELLS) $(OWN_NETLIST)
 	@python3 scripts/scan_shift.py check --chains $(OWN_CHAINS) --pattern $(OWN_DIR)/scan/pattern.hex \
 	  --response $(OWN_DIR)/scan/response.hex
 
-# One chain cut inside by a tied scan input must be caught.
+# One chain cut inside by a tied scan input must be caught. The derivative's netlist holds the
+# flop under its hierarchy prefix, which goes into the case's pattern.
+
 scan-shift-fault: $(OWN_CELLS)
 	@mkdir -p $(OWN_DIR)/faults
-	@sed -f tests/cases/scan_cut.sed $(OWN_NETLIST) > $(OWN_DIR)/faults/scan_cut.v
+	@sed 's/\\\\u_/\\\\$(subst .,\\.,$(HIERARCHY_PREFIX))u_/' tests/cases/scan_cut.sed > $(OWN_DIR)/faults/scan_cut.sed
+	@sed -f $(OWN_DIR)/faults/scan_cut.sed $(OWN_NETLIST) > $(OWN_DIR)/faults/scan_cut.v
 	@if cmp -s $(OWN_NETLIST) $(OWN_DIR)/faults/scan_cut.v; then \
 	  echo "scan-shift-fault: the case changed nothing"; exit 1; fi
 	$(call scan_shift,faults/scan_cut,$(OWN_DIR)/faults/scan_cut.v)

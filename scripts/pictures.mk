@@ -4,23 +4,25 @@
 
 PYTHON_EXE    ?= python3
 PICTURE_DIR   := $(BUILD)/pictures
-UNIT_PICTURE   = $(PYTHON_EXE) flow/unit_picture.py
+UNIT_PICTURE   = $(PYTHON_EXE) flow/unit_picture.py $(if $(HIERARCHY_PREFIX),--prefix $(HIERARCHY_PREFIX))
 PICTURE_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 LAYOUT_WIDTH  := 600
 
 .PHONY: pictures pictures-fault
-pictures: runs/layout.png runs/clock_tree.png
-	@ls -l runs/layout.png runs/clock_tree.png
+pictures: $(RUNS_DIR)/layout.png $(RUNS_DIR)/clock_tree.png
+	@ls -l $^
 
 # ---------------------------------------------------------------- units
-runs/layout.png: $(FINAL_DEF) flow/unit_picture.py
+$(RUNS_DIR)/layout.png: $(FINAL_DEF) flow/unit_picture.py
+	@mkdir -p $(RUNS_DIR)
 	@$(UNIT_PICTURE) --def $(FINAL_DEF) --out $@ --width $(LAYOUT_WIDTH) $(PICTURE_LEFS)
 
 # ---------------------------------------------------------------- clock tree
 # The clock picture is drawn from the DEF, which its rule does not list.
 $(CLOCK_PNG): $(FINAL_DEF)
 
-runs/clock_tree.png: $(CLOCK_PNG)
+$(RUNS_DIR)/clock_tree.png: $(CLOCK_PNG)
+	@mkdir -p $(RUNS_DIR)
 	@cp $< $@
 
 # ---------------------------------------------------------------- fault cases

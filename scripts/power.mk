@@ -24,16 +24,19 @@ soc-feed-points-check:
 
 # ---------------------------------------------------------------- fault cases
 # A committed file with one row of VSS points dropped, a DEF without the VSS M7 straps, and a
-# grid whose only VDD strap lies beyond the north end of the M7 straps must each be refused.
+# grid whose only VDD strap lies beyond the north end of the M7 straps must each be refused. The
+# damaged copy is checked under the committed file's name, which its banner gives. The M7 straps
+# end 2.15 um short of the die's north edge, so the lone VDD strap is centred 0.95 um below it.
 soc-feed-points-fault:
 	@mkdir -p $(SOC_GRID_DIR)/faults
 	@sed '/^sources.VSS/{n;d}' $(SOC_GRID_FILE) > $(SOC_GRID_DIR)/faults/row_dropped.toml
 	@if cmp -s $(SOC_GRID_FILE) $(SOC_GRID_DIR)/faults/row_dropped.toml; then \
 	  echo "soc-feed-points-fault: the dropped row changed nothing"; exit 1; fi
 	@if $(SOC_FEED_POINTS) --def $(FINAL_DEF) --check $(SOC_GRID_DIR)/faults/row_dropped.toml \
-	  > $(SOC_GRID_DIR)/faults/row_dropped.log; then \
+	  --name $(notdir $(SOC_GRID_FILE)) > $(SOC_GRID_DIR)/faults/row_dropped.log; then \
 	  echo "soc-feed-points-fault: the dropped row passed"; exit 1; fi
-	@grep -q "^soc-feed-points: FAIL, .*row_dropped.toml differs from the generated file" \
+	@row=$$(($$(grep -n -m1 '^sources.VSS' $(SOC_GRID_FILE) | cut -d: -f1) + 1)); \
+	  grep -q "^soc-feed-points: FAIL, .*row_dropped.toml differs from the generated file at line $$row$$" \
 	  $(SOC_GRID_DIR)/faults/row_dropped.log
 	@tail -1 $(SOC_GRID_DIR)/faults/row_dropped.log
 
@@ -45,7 +48,8 @@ soc-feed-points-fault:
 	@tail -1 $(SOC_GRID_DIR)/faults/no_vss_m7.log
 	@rm $(SOC_GRID_DIR)/faults/no_vss_m7.def
 
-	@if python3 scripts/soc_feed_points.py --width $(SOC_M8_WIDTH) --pitch 400 --offset 170.5 --def $(FINAL_DEF) \
+	@offset=$$(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { print $$8 / units - 0.95; exit }' $(FINAL_DEF)); \
+	if python3 scripts/soc_feed_points.py --width $(SOC_M8_WIDTH) --pitch 400 --offset $$offset --def $(FINAL_DEF) \
 	  --out $(SOC_GRID_DIR)/faults/above_straps.toml > $(SOC_GRID_DIR)/faults/above_straps.log; then \
 	  echo "soc-feed-points-fault: the grid above the straps passed"; exit 1; fi
 	@grep -q "^soc-feed-points: FAIL, the assumed M8 grid crosses no M7 strap of VDD" \
@@ -55,7 +59,7 @@ soc-feed-points-fault:
 
 # ---------------------------------------------------------------- power by class
 POWER_CLASS_DIR  = $(BUILD)/power
-POWER_INSTANCES  = $(BUILD)/signoff/$(DESIGN)/power/instances.tsv
+POWER_INSTANCES  = $(SIGNOFF_OUT)/power/instances.tsv
 POWER_FAULTS     = $(POWER_CLASS_DIR)/faults
 POWER_CLASSES    = python3 scripts/power_classes.py --def $(FINAL_DEF) $(CELL_LEFS) $(MACRO_LEFS)
 

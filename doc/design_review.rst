@@ -23,7 +23,12 @@ and the cases that would weaken what integration relies on are R4-1 to R4-7.
 They were fixed in the flow, the sign-off configuration and the documents,
 with the RTL frozen. Release 1.0 was then read once more as a hand-off taken
 from the repository alone, which gave R5-1 to R5-3, fixed for release 1.1
-with the RTL still frozen. Each finding below gives its failing case, its severity, the fix now in
+with the RTL still frozen. Release 1.1 was read again before the four-lane
+derivative was hardened, which gave R6-1 to R6-3. The derivative's plan
+(specification section 13) was reviewed by one reviewer with the
+requirements, the plan, its limits and the released project, and the five
+faults found (DV-1 to DV-5) were each checked against the frozen RTL built at
+four lanes. Each finding below gives its failing case, its severity, the fix now in
 the specification or the reason for none, and the bench run, model or layout
 run that covers it. Run names are the testbench's plusargs.
 
@@ -350,3 +355,88 @@ The findings and their cover are listed below.
        tables add the worst hold over the paths that end at scan inputs
        alone, by branch pair.
      - ``make hold-branches``, ``make hold-branches-fault`` (three cases).
+   * - R6-1
+     - The base's recorded figures (``runs/signoff.csv``) came from the
+       layout of ``signoff_5``, which had no input hold margin. The release
+       1.1 run's setup slack moved 18.6 ps of the 18.9 ps that the record
+       check allows, so the next run would fail the record on noise, or pass
+       a real loss of 18 ps unremarked.
+     - moderate
+     - The record was renewed with ``--record`` on the release 1.1 clean
+       checkout's layout, whose views are those of the release (SIGNOFF PASS,
+       29 checks). Setup is now recorded at 17.7 ps and hold at 3.1 ps.
+     - Check ``record`` of the base in ``runs/release_1_2.rst``.
+   * - R6-2
+     - The GDS stage passed with the merge's "Macro not found in LEF"
+       warnings when its layer-property file had been written for another
+       build path, so a GDS without cells' layout went on to sign-off.
+     - moderate
+     - The property file is rewritten whenever its text would change, and
+       the GDS stage fails on every warning of the merge except the DEF units
+       line and the fakerams left empty on purpose.
+     - ``make gds-fault`` (a stale property file, 695,852 unexpected
+       warnings, stage stopped).
+   * - R6-3
+     - Setup slack fell from 27.7 ps (1.0) to 17.7 ps (1.1) with no path
+       named.
+     - minor
+     - ``runs/setup_1_0_1_1.rst`` gives the five worst setup paths of each
+       release at SS from the sign-off timing tables. The whole loss is on
+       ``rd_axi_rvalid`` to the source reader's ``arvalid``, whose two hold
+       buffers grew from 70.4 to 80.6 ps under the input hold margin of
+       release 1.1. The scan order and placement are not the cause.
+     - ``make setup-paths``, ``make setup-paths-fault``.
+   * - DV-1
+     - A peak goal of 3,960 samples per kcycle cannot be met at four lanes.
+       The output buffer turnaround (credit return after the last read, then
+       the lanes' latency to the first write) costs about ten cycles every
+       two tiles, and the warm run prints 3,916.
+     - serious
+     - The goal is 3,880, four samples a cycle less 3%, the bench's own
+       bound. Specification section 13.6 states the turnaround and its cost.
+     - Bench run ``+test=warm`` at the derivative's level (3,916 per
+       kcycle), goal ``bench_warm_samples_per_kcycle`` in its sign-off.
+   * - DV-2
+     - With the three-lane case data, five of twelve runs fail at four lanes
+       on the set of tile reads and on the held-writes count. The held-writes
+       geometry cannot be generated at four lanes, and the generator rewrites
+       each case folder, so a lane argument on the base's paths would
+       overwrite the locked data.
+     - serious
+     - Every case is generated at both lane counts and compared. Five cases
+       depend on the lane count (strip45, frame_y, geo_a, geo_b,
+       hist_before), and the four-lane data of every case stand in
+       ``tests/cases/l4``. The held-writes case has a four-lane geometry of
+       its own, a 0 degree strip at scale 0.75 whose tile (22, 0) is first
+       needed by the fourth output tile, past the point where the lanes stop.
+     - ``make bench DESIGN=islander_eis_l4`` (twelve runs pass),
+       ``make cases-check``, ``make cases-check-fault`` at both levels.
+   * - DV-3
+     - The four-state reset bench forces and reads signals inside the design,
+       which gain a level under a wrapper top, and the scripts that run the
+       benches did not read the level.
+     - serious
+     - The bench tops choose the top, the lane count, the case folder and the
+       path into the design by the define ``ISLANDER_EIS_L4``, which the
+       derivative's design description gives. Every own script takes the
+       level from ``make DESIGN=...``.
+     - ``make reset-four-state``, ``make scan-shift`` and their fault cases
+       at both levels; the base bench prints the same figures and verdicts
+       as at release 1.1 (``runs/release_1_2.rst``).
+   * - DV-4
+     - The size check allows 1.5 times the ``cells`` setting, and the outline
+       goal in the project's own configuration could be loosened at any
+       time.
+     - serious
+     - The derivative's locked limits set ``size_ratio = 1.0`` and the
+       outline goal of 45,300 um2. The rows and sites of specification 13.3
+       are fixed in the derivative's settings.
+     - Checks ``size`` and ``goals`` of the derivative's sign-off;
+       ``make check-floorplan DESIGN=islander_eis_l4``.
+   * - DV-5
+     - The release bars allow nothing open, so a derivative with a listed
+       miss cannot end its release run in SIGNOFF PASS.
+     - moderate
+     - A release run with a listed miss is recorded as it ends, and the
+       README says on which item the derivative is not signed off.
+     - ``runs/release_1_2.rst``.

@@ -68,6 +68,16 @@ scan_out               out    8                    scan chain outputs
 The top module has one parameter, ``LANES`` (3 to 6), and a second one,
 ``RING_NODE_ID``, the node address on the register ring (default 8'h5A).
 
+The four-lane derivative ``islander_eis_l4`` has no parameter and exactly the
+ports above. It holds the block with ``LANES`` = 4 and the default
+``RING_NODE_ID``. Everything in this document applies to it unchanged,
+register reset values and the ``ID`` register included, so software cannot
+tell the two levels apart by their registers. The output image of a pass is
+the same at both levels. The derivative writes up to four output samples a
+cycle in groups four outputs wide, so its pass takes fewer cycles, and the
+set of tiles that it reads along the rotated path can differ by a few tiles
+from the base's, since the groups cover the path in other steps.
+
 2 Registers
 ===========
 

@@ -793,3 +793,127 @@ pads only the pins under the margin of its stage, and may use the kit's
 HB1xp67 to HB4xp67 delay cells, which no other repair uses. The sign-off bar
 itself is unchanged: hold slack of at least 0 with the 8 ps hold uncertainty
 and 5% derates, at SS and FF, in both modes.
+
+13 Four-lane derivative
+=======================
+
+13.1 Configuration
+------------------
+
+``islander_eis_l4`` is the block at the planned four lanes, for a peak rate
+of four output samples a cycle. Its top (``rtl/islander_eis_l4.sv``) holds one
+instance of ``islander_eis`` named ``u_core`` with ``LANES`` set to 4, and has
+the same ports. Clocks, modes, port budgets, units, memories, registers and
+software sequence are those of the base, and every section above applies
+with ``LANES`` = 4 except where this section says otherwise. Every instance
+name of its netlist carries the prefix ``u_core.``. The base block is not
+changed by the derivative and keeps its own release.
+
+13.2 Sizing
+-----------
+
+The first synthesis of the frozen RTL at four lanes counted 59,548 cells
+(15,098 registers), against 53,924 for the same RTL at three lanes, both
+before scan (``make synth`` and ``make synth DESIGN=islander_eis_l4``, SS
+libraries, registers kept). The count by unit follows.
+
+======================  ===========  ===========
+unit                    three lanes  four lanes
+======================  ===========  ===========
+coordinate_generator    13,744       14,874
+tile_prefetcher         12,623       12,797
+bilinear_lane (each)    3,487-3,612  3,538-3,608
+bilinear_lane (all)     10,644       14,344
+roll_estimator          6,695        6,763
+tile_cache              4,416        5,311
+output_packer           2,542        2,231
+config_registers        2,139        2,126
+imu_ingress             672          671
+register_ring           304          302
+pass_controller         32           31
+top level               113          98
+total                   53,924       59,548
+======================  ===========  ===========
+
+The fourth lane adds 3,700 cells. The coordinate generator's lane positions
+and the tile cache's select registers add 2,000 more, because every group
+now has four positions and each bank output feeds four lanes. The packer
+shrinks, since four lanes write its 4-sample words directly and its stager
+is left out.
+
+13.3 Outline
+------------
+
+The outline follows the base's rule of section 12.1, from the netlist of the
+first synthesis at four lanes as the floorplan stage reads it: 9,474 um2 of
+standard cells, 224 um2 of taps (two passes, taps every 25 um along each row
+and one at each end) and 12,887 um2 of macros. At 52% this is a core of
+43,433 um2, 1.5 times as wide as high, which rounds to 630 rows of 0.27 um and
+4,727 sites of 0.054 um. The core is therefore 255.258 by 170.10 um and, with
+the margin of 2.16 um, the die 259.578 by 174.42 um (45,276 um2). The rows
+and sites are fixed in the derivative's settings, so that a later netlist
+does not move the outline.
+
+13.4 Floorplan
+--------------
+
+The macros stand as in section 12.2, in the same arrangement by edge, with
+the bank rows against the east edge and the select band between them. The
+derivative's band is 36.05 um high, its channels between bank pairs 12 um
+wide, and its lanes are placed by the timing-driven placer with the tile
+cache's select registers, in the east half of the band. These settings were
+chosen from trials at global route on the derivative's own placement
+(``runs/l4_1_floorplan.rst``). A taller or lower band and wider or narrower
+channels gave more overflow, and a region that held the lanes in the band
+separated them from the select registers and missed setup.
+
+13.5 Select path budget at four lanes
+-------------------------------------
+
+The bank outputs drive 16 loads at four lanes, against 12 at three. The
+budget of section 12.3 was measured again on the routed derivative, on its
+worst bank to operand path at SS with 5% OCV (``make select-paths``, lane 3,
+``runs/l4_1_floorplan.rst``). The measured budget follows.
+
+==============================================  =====
+item                                            ps
+==============================================  =====
+period                                          943.0
+setup uncertainty                               28.0
+bank clock to read data                         239.8
+clock skew, bank later than operand register    25.9
+operand register setup                          21.5
+select, four gates, and its wires               483.8
+margin                                          143.9
+==============================================  =====
+
+The select is four to six gates deep on the four lanes' worst paths. The
+bank's clock pin is reached 48 ps after the operand register's at SS (26 ps
+after the reconvergence credit), because the SRAM clock pins hang on buffers
+below the cache gate's branch, and the path pays that skew. The margin at
+three lanes, measured the same way on release 1.1, is 150.5 ps.
+
+13.6 Peak rate and output buffer turnaround
+-------------------------------------------
+
+At four lanes a row of 32 outputs takes eight groups, so the lanes write
+four samples a cycle, one 4-sample word of the output buffer. A 32x32 output
+tile fills its 256-word buffer in 256 cycles, and the packer drains the other
+buffer in 256 single-port reads, at most one a cycle. The lanes can start a
+tile in a buffer only after the packer has read its last word and returned
+the buffer, and the lanes' pipeline then takes its latency to the first
+write. This turnaround costs about ten cycles every two tiles, so the peak
+rate over whole tiles is about 2% under four samples a cycle. The warm run
+of the bench measures it over six tiles, and the derivative must reach at
+least 3,880 samples per 1,000 cycles (four less 3%).
+
+13.7 Flow settings
+------------------
+
+The flow's stage scripts serve both blocks. Each block has its own settings
+file by stage (``flow/config.tcl`` for the base,
+``flow/islander_eis_l4/config.tcl`` for the derivative), which holds its
+setup, floorplan, clock tree and ECO settings, and the derivative builds in
+``build/islander_eis_l4``. The derivative uses the base's release 1.1 methods
+from its first layout: the scan chains are ordered after the tree, and the
+hold margins are those of section 12.7.

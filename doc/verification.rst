@@ -96,3 +96,46 @@ The four-state reset run that starts the gated units at all ones holds the
 design's assertions off until ``rst`` first reads 1. The two-state units read
 the synchronizer's unknown output as 0 for two edges, and their assertions
 would otherwise judge the deposited start.
+
+4 Four-lane derivative
+======================
+
+The derivative ``islander_eis_l4`` runs the same testbench with the define
+``ISLANDER_EIS_L4``, which its design description gives. The define selects
+the wrapper top, ``LANES`` = 4 and the case folder ``tests/cases/l4``, and
+the four-state reset bench reaches the units under ``u_core``. No check is
+removed or changed. The generator writes the four-lane cases with
+``make cases DESIGN=islander_eis_l4``, and ``make cases-check`` compares the
+committed cases of either level with those that it generates. Generated at
+both lane counts, the cases strip45, frame_y, geo_a, geo_b and hist_before
+differ in their source, reads and info files, and held_writes cannot be
+generated at four lanes, so it has a geometry of its own there (a 0 degree
+strip at scale 0.75, whose tile (22, 0) is first needed by the fourth output
+tile). The other 44 cases differ only in their header line.
+
+All twelve runs pass at four lanes on the RTL (``make bench``, ``bench-open``
+and ``bench-four-state`` with ``DESIGN=islander_eis_l4``). The workload run
+measures 2,930 samples per kcycle on the 45 degree strip and the warm run
+3,916. The base's twelve runs print the same figures and verdicts as before
+the define was added. The sign-off command's coverage at four lanes reached
+99.16% of lines and 98.49% of branches, and its mutants check caught 27 of
+30 in the general draw and 18 of 20 in control logic
+(``signoff run signoff/islander_eis_l4.toml --only coverage,mutants``).
+
+The survivors at four lanes are listed below. They have not been given
+better tests, since the bench tops may differ between the levels only in
+choosing the level, and they stand as known gaps of the derivative's
+testbench.
+
+=====  ==================================================================
+no.    mutant
+=====  ==================================================================
+5      the prefetcher's ``recent_match`` compare stuck at 0
+       (``tile_prefetcher.sv`` line 302)
+14     bit 5 of ``number[379]`` of the lock table inverted
+       (``lock_table.sv`` line 46)
+18     a case item of ``add_mod3`` in ``lane_position.sv`` (line 29)
+       stuck at 0
+91     ``write`` of ``config_registers.sv`` (line 166) stuck at 1
+95     ``advance && in_valid`` of ``group_tiles.sv`` (line 156) stuck at 1
+=====  ==================================================================

@@ -21,3 +21,11 @@ hold_2_scan_order,whole RTL LANES 3,11_eco,27.9,0.0,13.2,0,0,n/a,n/a,scan chains
 hold_3_margins,whole RTL LANES 3,11_eco,28.2,0.0,5.7,0,0,10289.4,55.7,hold margins from measured estimate errors (tree 10.3 ps; global route misses only; ECO 5.4 ps); repair pads only pins under the margin; delay cells for hold; hold buffers 3129 to 1226 (0.90%); sign-off slack 36.3 / 3.0 ps
 signoff_5,whole RTL LANES 3,11_eco,36.3,0.0,3.0,0,0,10289.4,55.7,SIGNOFF PASS with --record: 29 passed with the rebuilt views; view check failed on one setup arc at each corner (pessimism over a tenth of the smallest port slack); input hold margin added after it
 release_1_1,whole RTL LANES 3,11_eco,17.7,0.0,3.1,0,0,10300.1,55.7,SIGNOFF PASS with --release: 30 passed (rebuilt views and record included); own scripts pass; hold buffers 4543 to 1328 (0.98%); views, clock report, hold report, view check, census and power by class from the released database; built commit 6978294
+l4_1_floorplan,whole RTL LANES 4,9_global_route,11.6,0.0,0.6,67,n/a,11097.1,55.7,derivative's first layout with the base's floorplan rules in its fixed outline: band 36.05 um, channels 12 um, lanes placed freely
+l4_1_floorplan,whole RTL LANES 4,11_eco,14.8,0.0,5.6,0,0,11098.1,55.7,first layout routed: hold buffers 1302 (0.9%); select path slack 143.9 ps; kept
+l4_1_taller_band,whole RTL LANES 4,9_global_route,23.7,0.0,0.7,82,n/a,11070.0,55.6,band 40.05 um (north gap 4 um): more overflow; setup moved with the coordinate generator's multiplier
+l4_1_lower_band,whole RTL LANES 4,9_global_route,5.0,0.0,0.5,94,n/a,11087.1,55.6,band 32.05 um (north gap 12 um): more overflow
+l4_1_lanes_in_band,whole RTL LANES 4,9_global_route,-19.4,-52.1,1.8,124,n/a,11401.6,56.4,lanes held in the band by an inclusive region: select registers pushed out of the band; region removed
+l4_1_taller_lanes_in_band,whole RTL LANES 4,9_global_route,-269.5,-13499.6,-0.9,33,n/a,11383.5,56.3,band 40.05 um and lanes held in it: lane_select to operand paths through 16 buffers miss by 269.5 ps
+l4_1_wider_channels,whole RTL LANES 4,9_global_route,15.0,0.0,0.6,76,n/a,11085.5,55.6,channels 14 um: more overflow and 8 um less west region
+l4_1_narrower_channels,whole RTL LANES 4,9_global_route,18.5,0.0,1.4,109,n/a,11059.7,55.6,channels 10 um: most overflow of the channel trials

@@ -19,3 +19,23 @@ islander_eis,setup_slack_ns,0.017701
 islander_eis,synth_cells,53902
 islander_eis,timed_endpoints,63546
 islander_eis,wire_length_um,532795
+islander_eis_l4,bench_cycles,5592
+islander_eis_l4,bench_idle_end_ns,14022
+islander_eis_l4,bench_idle_start_ns,8358
+islander_eis_l4,bench_load_end_ns,8162
+islander_eis_l4,bench_load_start_ns,2889
+islander_eis_l4,bench_strip45_samples_per_kcycle,2930
+islander_eis_l4,bench_warm_samples_per_kcycle,3916
+islander_eis_l4,cell_area_um2,11098.1
+islander_eis_l4,core_area_um2,43419.4
+islander_eis_l4,die_area_um2,45275.6
+islander_eis_l4,excepted_endpoints,160
+islander_eis_l4,exceptions,10
+islander_eis_l4,hold_slack_ns,0.003245
+islander_eis_l4,max_delays_ns,0.943
+islander_eis_l4,period_ns,0.943
+islander_eis_l4,power_mw,92.2158
+islander_eis_l4,setup_slack_ns,0.023832
+islander_eis_l4,synth_cells,59526
+islander_eis_l4,timed_endpoints,65602
+islander_eis_l4,wire_length_um,585984

@@ -289,3 +289,64 @@ block alone:
   idle figure is a worst case.
 * The design rule deck on ASAP7 runs on a share of the die's windows, as the
   sign-off command draws them, and LVS traces metal and vias to the cell pins.
+
+10 Four-lane derivative
+=======================
+
+``islander_eis_l4`` is the same block at four lanes (specification section
+13), a hard macro of its own with the same ports, pin edges, clocks, resets,
+supplies, software sequence and test access as the base. Its figures below
+come from its first whole sign-off (``runs/l4_2_signoff.rst``). Release 1.2
+rebuilt that layout from a clean checkout (``runs/release_1_2.rst``).
+
+The outline and the differences from the base are listed below.
+
+==========================  ==================================================
+item                        value
+==========================  ==================================================
+die                         259.578 x 174.42 um (45,276 um2), long side
+                            east-west, rows and sites fixed
+core                        2.16 um inside the die on every side
+pins                        as the base: AXI4 on the north edge (M5), the rest
+                            on the west edge (M4), ``clk`` at mid-height
+supply pins                 VDD and VSS, vertical M7 straps every 5.4 um
+views                       ``islander_eis_l4.gds``, ``.lef``, ``_slow.lib``,
+                            ``_fast.lib``, ``.v``, ``11_eco.spef`` and the
+                            constraints, written to ``build/islander_eis_l4/
+                            views``; the small ones committed under
+                            ``views/islander_eis_l4``
+==========================  ==================================================
+
+The insertion from each clock pin is given below in ps, with the derates of
+the constraints, on extracted wires, equal in both modes
+(``runs/islander_eis_l4/clock_report.rst``).
+
+============  ======  =====================  =====================
+clock         sinks   SS min / mean / max    FF min / mean / max
+============  ======  =====================  =====================
+``clk``       15,055  256.6 / 275.6 / 316.8  169.6 / 181.6 / 206.4
+``ring_clk``      66  289.1 / 294.4 / 296.5  187.0 / 189.2 / 191.2
+============  ======  =====================  =====================
+
+The SRAM clock pins lie between 286 and 317 ps at SS. The
+``ring_clk`` mean is 18.9 ps later than that of ``clk`` at SS.
+
+Power at TT from the workload run of the routed netlist follows. The idle
+window holds no frame in flight, with the IMU streaming as for the base.
+
+=====================================  ==========  ==========
+item                                   full load   idle
+=====================================  ==========  ==========
+standard cells                         20.74 mW    2.10 mW
+fakerams, by their typical views       65.24 mW    2.84 mW
+idle share of standard-cell power                  10.1%
+=====================================  ==========  ==========
+
+With the SoC grid of section 4.1 at the base's phase, the derivative drops
+0.79% on VDD and 1.20% on VSS. With the VDD straps moved so that the last one
+feeds nothing at the north end, the drop is 1.81% on VDD and 0.89% on VSS.
+The rates are 2.930 samples a cycle on the 45 degree strip (3.11 Gsample/s)
+and 3.916 from a warm cache at 0 degrees. The eight scan chains hold 1,887
+to 1,888 flops each, chain 2 starting with the 65 ``ring_clk`` flops and the
+lockup latch, and the instance names of its netlist and views begin with
+``u_core.``.

@@ -64,7 +64,11 @@ The scripts' lines on the same routed block read:
    cases-check: PASS, 50 cases in tests/cases/l4 as generated
 
 The clock report of this block is ``runs/islander_eis_l4/clock_report.rst``
-and its pictures are in the same folder.
+and its pictures are in the same folder. The routed block by unit
+(``make pictures DESIGN=islander_eis_l4``) follows.
+
+.. image:: islander_eis_l4/layout.png
+   :width: 480
 
 3. Figures
 ----------

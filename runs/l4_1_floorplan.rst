@@ -110,7 +110,7 @@ path.
 The first layout's settings stand, with the outline fixed, in
 ``flow/islander_eis_l4/config.tcl``. The picture shows that layout routed,
 each cell coloured by its unit: the lanes (orange) fill the east part of the
-band and spill over the north bank row between pairs 1 and 3, and the tile
+band and spill over the north bank row above pairs 1 and 2, and the tile
 cache's select logic (red) the west part of the band.
 
 .. image:: islander_eis_l4/layout.png

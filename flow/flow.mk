@@ -28,9 +28,9 @@ CLOCK_GATE_CELL := ICGx2_ASAP7_75t_SL
 
 # ---------------------------------------------------------------- design
 ifneq ($(wildcard $(DESIGN_JSON)),)
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 else
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 UNITS     := imu_ingress roll_estimator coordinate_generator tile_prefetcher tile_cache \
              bilinear_lane output_packer register_ring config_registers pass_controller

@@ -78,6 +78,7 @@ cases:
 # cases_compare(BUILT, COMMITTED): every case folder that the generator writes, byte for byte
 define cases_compare
 	@rm -rf $(1)
+	@mkdir -p $(dir $(1))
 	@python3 tests/make_cases.py --lanes $(CASES_LANES) --out $(1) > $(1).log
 	@built=$$(ls $(1) | wc -l); \
 	 committed=$$(find $(2) -mindepth 2 -maxdepth 2 -name regs.hex | wc -l); \

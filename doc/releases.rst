@@ -25,18 +25,33 @@ The table lists every release, newest first.
 =======  ===========  ============  ==========================  ==========
 release  built        record        run record                  date
 =======  ===========  ============  ==========================  ==========
-1.1      ``6978294``  see below     ``runs/release_1_1.rst``    2026-12-22
+1.2      ``2592902``  see below     ``runs/release_1_2.rst``    2026-12-22
+1.1      ``6978294``  ``c7feed3``   ``runs/release_1_1.rst``    2026-12-22
 1.0      ``3eb2c51``  ``3130030``   ``runs/release_1_0.rst``    2026-12-21
 =======  ===========  ============  ==========================  ==========
 
 The record commit of the newest release is the commit that adds its run
-record, which ``git log --diff-filter=A -- runs/release_1_1.rst`` names. It
+record, which ``git log --diff-filter=A -- runs/release_1_2.rst`` names. It
 is written into this table by the next release.
 
 2 Changes
 =========
 
-2.1 Release 1.1
+2.1 Release 1.2
+---------------
+
+A release of two levels from the same frozen RTL. The base ``islander_eis``
+is rebuilt unchanged, and its views equal those of release 1.1. The four-lane
+derivative ``islander_eis_l4`` is added, at the planned peak of four samples
+a cycle, with its own fixed outline, settings, case data, sign-off
+configuration and committed views (``views/islander_eis_l4``), signed off at
+the specification's targets. Each level has its own release run. The
+base's recorded figures are renewed from the release 1.1 layout, the GDS
+stage stops on any unexpected warning of the merge, and the setup loss from
+release 1.0 to 1.1 is traced to one input path (``doc/design_review.rst``,
+R6-1 to R6-3, and DV-1 to DV-5 for the derivative's plan).
+
+2.2 Release 1.1
 ---------------
 
 A recovery release with the RTL unchanged. The scan chains are ordered by the
@@ -51,7 +66,7 @@ by commits in this log, and the hold section of the clock report explains why
 its func and shift figures agree and adds the scan hops alone
 (``doc/design_review.rst``, R5-1 to R5-3).
 
-2.2 Release 1.0
+2.3 Release 1.0
 ---------------
 
 First release. The routed block, its hand-off views, clock report and view

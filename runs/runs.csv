@@ -30,3 +30,6 @@ l4_1_taller_lanes_in_band,whole RTL LANES 4,9_global_route,-269.5,-13499.6,-0.9,
 l4_1_wider_channels,whole RTL LANES 4,9_global_route,15.0,0.0,0.6,76,n/a,11085.5,55.6,channels 14 um: more overflow and 8 um less west region
 l4_1_narrower_channels,whole RTL LANES 4,9_global_route,18.5,0.0,1.4,109,n/a,11059.7,55.6,channels 10 um: most overflow of the channel trials
 l4_2_signoff,whole RTL LANES 4,11_eco,23.8,0.0,3.2,0,0,11098.1,55.7,derivative: SIGNOFF PASS with --record (29 passed); every project script passes; clk insertion 316.8 ps skew 60.2 ps; idle 10.1%; IR 0.79% / 1.20%; hold buffers 1302 (0.89%)
+release_1_2_first,whole RTL LANES 3,11_eco,17.7,0.0,3.1,0,0,10300.1,55.7,clean checkout of f2276fa: base SIGNOFF PASS with --release (30 passed) but cases-check could not write its log (no build/bench in a clean checkout); derivative run stopped; fixed in 2592902
+release_1_2,whole RTL LANES 3,11_eco,17.7,0.0,3.1,0,0,10300.1,55.7,base: SIGNOFF PASS with --release (30 passed); views and figures equal to release 1.1; own scripts pass; built commit 2592902
+release_1_2,whole RTL LANES 4,11_eco,23.8,0.0,3.2,0,0,11098.1,55.7,derivative: SIGNOFF PASS with --release (30 passed); figures equal to its record; own scripts pass; built commit 2592902

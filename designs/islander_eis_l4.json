@@ -72,7 +72,8 @@
     "inc": [],
     "data": [
       "tests/cases",
-      "tests/cases/l4"
+      "tests/cases/l4",
+      "tests/cases/l4/more"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

@@ -113,29 +113,51 @@ generated at four lanes, so it has a geometry of its own there (a 0 degree
 strip at scale 0.75, whose tile (22, 0) is first needed by the fourth output
 tile). The other 44 cases differ only in their header line.
 
+The cases added for the derivative's survivors lie in a folder ``more`` of
+each level's case folder (``tests/cases/more`` and ``tests/cases/l4/more``),
+so that the base's own cases stay as they are. The generator writes them with
+the rest, ``make cases-check`` compares them too, and the five differ between
+the levels only in their header line.
+
 All twelve runs pass at four lanes on the RTL (``make bench``, ``bench-open``
 and ``bench-four-state`` with ``DESIGN=islander_eis_l4``). The workload run
 measures 2,930 samples per kcycle on the 45 degree strip and the warm run
 3,916. The base's twelve runs print the same figures and verdicts as before
-the define was added. The sign-off command's coverage at four lanes reached
-99.16% of lines and 98.49% of branches, and its mutants check caught 27 of
-30 in the general draw and 18 of 20 in control logic
-(``signoff run signoff/islander_eis_l4.toml --only coverage,mutants``).
+the define was added, and as before the added checks below. The sign-off
+command's coverage at four lanes reached 99.16% of lines and 98.49% of
+branches (``signoff run signoff/islander_eis_l4.toml --only
+coverage,mutants``).
 
-The survivors at four lanes are listed below. They have not been given
-better tests, since the bench tops may differ between the levels only in
-choosing the level, and they stand as known gaps of the derivative's
-testbench.
+Its mutants check first caught 27 of 30 in the general draw and 18 of 20 in
+control logic. The five survivors were given the tests in the table below,
+and the check then caught 30 of 30 and 20 of 20. Every added check runs at
+both levels and passes at both. The added passes lengthen the angles run by
+8 to 10 us of simulated time and the stress run by about 17 us.
 
-=====  ==================================================================
-no.    mutant
-=====  ==================================================================
-5      the prefetcher's ``recent_match`` compare stuck at 0
-       (``tile_prefetcher.sv`` line 302)
-14     bit 5 of ``number[379]`` of the lock table inverted
-       (``lock_table.sv`` line 46)
-18     a case item of ``add_mod3`` in ``lane_position.sv`` (line 29)
-       stuck at 0
-91     ``write`` of ``config_registers.sv`` (line 166) stuck at 1
-95     ``advance && in_valid`` of ``group_tiles.sv`` (line 156) stuck at 1
-=====  ==================================================================
+=====  ==============================  ===================================================
+no.    mutant                          caught by
+=====  ==============================  ===================================================
+5      the prefetcher's                angles, ``more/slot_return``: at 90 degrees two
+       ``recent_match`` compare stuck  strips share tile column 1. The second strip needs
+       at 0 (``tile_prefetcher.sv``    (1, 16) again while (1, 0), which took its slot,
+       line 302)                       is its quadrant's newest allocation and (1, 16)
+                                       the one before it, so it must be read again.
+14     bit 5 of ``number[379]`` of     stress, ``more/lock_held``: writes are held until
+       the lock table inverted         the prefetcher waits on the slot of (4, 8), which
+       (``lock_table.sv`` line 46)     (4, 24) needs 678 groups after its last reader at
+                                       four lanes. The writes then go on slowly, and the
+                                       slot must stay locked until the lanes have read
+                                       that group.
+18     a case item of ``add_mod3`` in  frame, ``more/mid_columns`` and
+       ``lane_position.sv`` (line 29)  ``more/end_columns``: columns 2,055 to 2,111 and
+       stuck at 0                      6,093 to 6,143, where the lanes' division by 12
+                                       uses the upper digits of x.
+91     ``write`` of                    registers: every index is read with the complement
+       ``config_registers.sv``         of its value in the data bytes, which must change
+       (line 166) stuck at 1           nothing.
+95     ``advance && in_valid`` of      stress, ``more/window_row128``: writes are held
+       ``group_tiles.sv`` (line 156)   until the prefetcher stops at its window and then
+       stuck at 1                      go on slowly, so that every group waits in the
+                                       prefetcher's first stage while a 270 degree strip
+                                       crosses source row 128.
+=====  ==============================  ===================================================

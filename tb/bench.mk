@@ -12,9 +12,7 @@ BENCH_RTL     := $(sort $(call bench_json,["files"]))
 BENCH_DEFINES := $(call bench_json,["bench"].get("defines") or [])
 BENCH_DATA    := $(call bench_json,["bench"]["data"])
 
-BENCH_TB     := tb/bench_clocks.sv tb/axi_memory.sv tb/axi_read_checker.sv \
-                tb/axi_write_checker.sv tb/imu_driver.sv tb/ring_master.sv \
-                tb/islander_eis_tb.sv
+BENCH_TB      := $(call bench_json,["bench"]["files"])
 BENCH_CELLS  := tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/fakeram_256x64.sv \
                 tb/cells/fakeram7_64x21.sv
 BENCH_FILES  := $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)
@@ -75,18 +73,22 @@ CASES_BUILT := $(BENCH_DIR)/cases
 cases:
 	python3 tests/make_cases.py$(if $(filter-out 3,$(CASES_LANES)), --lanes $(CASES_LANES) --out $(CASES_DIR))
 
-# cases_compare(BUILT, COMMITTED): every case folder that the generator writes, byte for byte
+# cases_compare(BUILT, COMMITTED): every case folder that the generator writes, byte for byte,
+# those of its more/ folder included
+CASES_FOUND = $$(cd $(1) && ls -d */regs.hex more/*/regs.hex 2>/dev/null | sed 's|/regs.hex||')
+
 define cases_compare
 	@rm -rf $(1)
 	@mkdir -p $(dir $(1))
 	@python3 tests/make_cases.py --lanes $(CASES_LANES) --out $(1) > $(1).log
-	@built=$$(ls $(1) | wc -l); \
-	 committed=$$(find $(2) -mindepth 2 -maxdepth 2 -name regs.hex | wc -l); \
+	@built=$(call CASES_FOUND,$(1)); \
+	 committed=$(call CASES_FOUND,$(2)); \
 	 different=0; \
-	 for folder in $(1)/*/; do \
-	   name=$$(basename $$folder); \
-	   diff -r $$folder $(2)/$$name > /dev/null 2>&1 || { echo "MISS  case $$name"; different=$$((different + 1)); }; \
+	 for name in $$built; do \
+	   diff -r $(1)/$$name $(2)/$$name > /dev/null 2>&1 || { echo "MISS  case $$name"; different=$$((different + 1)); }; \
 	 done; \
+	 built=$$(echo $$built | wc -w); \
+	 committed=$$(echo $$committed | wc -w); \
 	 if [ $$built -eq 0 ] || [ $$different -ne 0 ] || [ $$built -ne $$committed ]; then \
 	   echo "cases-check: FAIL, $$different of $$built cases differ from $(2), which holds $$committed"; exit 1; fi; \
 	 echo "cases-check: PASS, $$built cases in $(2) as generated"
@@ -95,14 +97,17 @@ endef
 cases-check:
 	$(call cases_compare,$(CASES_BUILT),$(CASES_DIR))
 
-# Every digit of the last expected word of warm0 moved on by one, in a copy of the committed cases.
+# Every digit of the last expected word of warm0 and of more/mid_columns moved on by one, in a
+# copy of the committed cases.
 cases-check-fault:
 	@rm -rf $(BENCH_DIR)/faults/cases
 	@mkdir -p $(BENCH_DIR)/faults/cases
 	@for folder in $(CASES_DIR)/*/; do cp -r $$folder $(BENCH_DIR)/faults/cases/; done
-	@sed -i '$$ y/0123456789abcdef/123456789abcdef0/' $(BENCH_DIR)/faults/cases/warm0/expect.hex
+	@sed -i '$$ y/0123456789abcdef/123456789abcdef0/' $(BENCH_DIR)/faults/cases/warm0/expect.hex \
+	  $(BENCH_DIR)/faults/cases/more/mid_columns/expect.hex
 	@if $(MAKE) --no-print-directory cases-check CASES_DIR=$(BENCH_DIR)/faults/cases \
 	  CASES_BUILT=$(BENCH_DIR)/faults/built > $(BENCH_DIR)/faults/cases.log 2>&1; then \
-	  echo "cases-check-fault: the changed case passed"; exit 1; fi
+	  echo "cases-check-fault: the changed cases passed"; exit 1; fi
 	@grep "^MISS  case warm0" $(BENCH_DIR)/faults/cases.log
-	@echo "cases-check-fault: the changed case is caught"
+	@grep "^MISS  case more/mid_columns" $(BENCH_DIR)/faults/cases.log
+	@echo "cases-check-fault: the changed cases are caught"

@@ -690,7 +690,7 @@ module islander_eis_tb;
 
   task automatic run_angles();
     string names [] = '{"rot000", "rot090", "rot180", "rot270", "rot_odd", "rot_wrap",
-                        "rot_scale", "dr10_000", "dr10_090", "first_tile"};
+                        "rot_scale", "dr10_000", "dr10_090", "first_tile", "more/slot_return"};
     foreach (names[i]) run_pass(names[i]);
   endtask
 
@@ -720,6 +720,8 @@ module islander_eis_tb;
     run_pass("frame_cr");
     run_pass("deep_rows");
     run_pass("far_columns");
+    run_pass("more/mid_columns");
+    run_pass("more/end_columns");
   endtask
 
   // -------------------------------------------------------------------------
@@ -828,6 +830,32 @@ module islander_eis_tb;
     if (u_read_checker.reads != int'(case_info[5]))
       fail($sformatf("held_writes: %0d read beats while writes are held, %0d expected",
                      u_read_checker.reads, case_info[5]));
+    u_memory.hold_w = 1'b0;
+    wait_idle(status);
+    check_pass(status);
+
+    // Writes held until the prefetcher stops, at its window or on a locked
+    // slot, and then slower than the groups.
+    u_memory.aw_stall = 50;
+    u_memory.w_stall = 75;
+    u_memory.read_latency = 16;
+    pass_after_held_writes("more/window_row128");
+    pass_after_held_writes("more/lock_held");
+  endtask
+
+  task automatic pass_after_held_writes(input string name);
+    logic [31:0] status;
+    int seen = -1;
+    int waited = 0;
+    u_memory.hold_w = 1'b1;
+    load_case(name);
+    program_case();
+    start_pass();
+    while (u_read_checker.reads != seen && waited < 40000) begin
+      seen = u_read_checker.reads;
+      clocks(1000);
+      waited += 1000;
+    end
     u_memory.hold_w = 1'b0;
     wait_idle(status);
     check_pass(status);
@@ -1489,6 +1517,21 @@ module islander_eis_tb;
       u_ring.expect_no_stray();
       reg_expect(SRC_PITCH, case_register(SRC_PITCH), "SRC_PITCH after a short packet");
       reg_expect(SRC_BASE, case_register(SRC_BASE), "SRC_BASE after extra bytes");
+    end
+
+    // the data bytes of a read are ignored
+    for (int index = 0; index < 32; index++) begin
+      logic [31:0] seen;
+      logic [31:0] answer;
+      logic [31:0] again;
+      bit refused;
+      bit answered;
+      reg_read(index, seen);
+      u_ring.access(1'b0, 5'(index), ~seen, answer, refused, answered);
+      reg_read(index, again);
+      if (refused || answer !== seen || again !== seen)
+        fail($sformatf("register %0d reads %h, then %h with data bytes %h, then %h", index,
+                       seen, answer, ~seen, again));
     end
   endtask
 

@@ -404,6 +404,15 @@ def angle_cases():
     emit(manual_case("first_tile", "two groups on one absent tile", 19, (48, 16), (32, 8), 0,
                      center=(16.37, 4.61)))
 
+    # At 90 degrees and scale 0.4375 both strips cross tile column 1, the
+    # plane's only odd column. The first strip leaves (1, 16) in the slot of
+    # (1, 0). The second takes the slot back for (1, 0), finds (1, 2) to
+    # (1, 14) cached, and then needs (1, 16) while (1, 0) is the quadrant's
+    # newest allocation and (1, 16) the one before it.
+    emit(manual_case("more/slot_return", "90 degrees, a tile needed again after its slot's "
+                     "newest allocation", 20, (36, 136), (288, 64), angle(90), scale=0x7000,
+                     center=(12.87, 66.61)))
+
 
 def estimated_registers(src_size, dst_size, center, frame_t0, row_time, offset=0, plane=0,
                         decimation=0):
@@ -463,6 +472,12 @@ def frame_cases():
     emit(manual_case("far_columns", "columns 3072 and beyond of a 3120x16 plane", 42,
                      (3120, 16), (48, 16), angle(2), center=(3090.2, 8.4)))
 
+    # the lanes' division by 12 in the upper ranges of x, up to the 6,144-sample limit
+    emit(manual_case("more/mid_columns", "columns 2048 and beyond of a 2112x16 plane", 43,
+                     (2112, 16), (48, 16), angle(2), center=(2080.2, 8.4)))
+    emit(manual_case("more/end_columns", "the last columns of a 6144x16 plane", 44,
+                     (6144, 16), (48, 16), angle(2), center=(6118.2, 8.4)))
+
 
 def stress_cases():
     ALLOCATOR.restart()
@@ -507,6 +522,20 @@ def stress_cases():
                            "writes are held", 56, (400, 40), (512, 32), 0, scale=0xC000,
                            center=(366.37, 16.61))
     emit(held, held_writes=True)
+
+    # A 270 degree strip at scale 0.75 that crosses source row 128 in its
+    # seventh output tile, which the prefetcher reaches only after held writes
+    # have filled its window. Slots come round every 5.3 output tiles, so no
+    # lock stops it first.
+    emit(manual_case("more/window_row128", "270 degrees at scale 0.75 across source row 128 "
+                     "behind a full window", 57, (48, 296), (256, 32), angle(270), scale=0xC000,
+                     center=(24.37, 188.61)))
+
+    # At 90 degrees tile (4, 24) takes the slot of (4, 8), last read 678 groups
+    # before it at four lanes. Held writes stop the lanes short of that group,
+    # so the prefetcher waits on the lock until the writes go on.
+    emit(manual_case("more/lock_held", "90 degrees, a slot met locked while writes are held",
+                     58, (120, 200), (192, 32), angle(90), center=(52.37, 96.61)))
 
 
 def abort_cases():

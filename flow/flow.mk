@@ -330,7 +330,7 @@ SIGNOFF_LAYOUT  := OWN_DEF=$(FINAL_DEF) OWN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v
 .PHONY: signoff
 signoff: route views
 	@status=0; \
-	 signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	 signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	 for script in $(SIGNOFF_SCRIPTS); do \
 	   echo "== $$script"; \
 	   $(MAKE) --no-print-directory $$script $(SIGNOFF_LAYOUT) || { echo "$$script: fail"; status=1; }; \

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import math
 import re
 import struct
@@ -76,6 +77,8 @@ TEXT            = (20, 20, 20)
 LEGEND_TEXT     = 12
 LEGEND_ROW      = 17
 LEGEND_COLUMNS  = 3
+MARK            = 2
+MARK_COLOUR     = (255, 255, 255)
 
 
 def fail(message):
@@ -474,7 +477,7 @@ def macro_label(name):
     return [plain.split(".")[-2] if "." in plain else plain]
 
 
-def draw(design, classes, path, width):
+def draw(design, classes, path, width, marked=()):
     left, bottom, right, top = design.die
     pixel = math.ceil((right - left) / (width - 2 * MARGIN))
     columns = math.ceil((right - left) / pixel)
@@ -528,6 +531,13 @@ def draw(design, classes, path, width):
             draw_text(canvas, line, round((x0 + x1 - text_width(line, size)) / 2), line_top, size, bold=0.3)
             line_top += size + 2
 
+    # marked cells, a square each over the unit colours
+    for name in marked:
+        x0, y0, x1, y1 = pixel_box(design.cells[name][1])
+        x, y = (x0 + x1) // 2, (y0 + y1) // 2
+        canvas[y - MARK:y + MARK + 1, x - MARK:x + MARK + 1] = MARK_COLOUR
+        outline(canvas, x - MARK, y - MARK, x + MARK, y + MARK)
+
     # legend, its columns spread over the width
     entries = [CLASSES[start:start + legend_rows] for start in range(0, len(CLASSES), legend_rows)]
     spans = [LEGEND_TEXT + 5 + max(text_width(label, LEGEND_TEXT) for _, label, _ in entry) for entry in entries]
@@ -557,6 +567,7 @@ def main():
     parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
     parser.add_argument("--max-unknown", type=int, default=20, help="most cells of no known unit")
     parser.add_argument("--prefix", default="", help="instance prefix of the block's units in a derivative")
+    parser.add_argument("--mark", help="cells to mark, by a name pattern with *")
     parser.add_argument("lefs", nargs="+", help="technology, cell and macro LEFs")
     arguments = parser.parse_args()
 
@@ -587,7 +598,15 @@ def main():
         print(f"{TOOL}: FAIL, {sum(unknown.values())} cells of no known unit, at most {arguments.max_unknown} allowed")
         return 1
 
-    width, height = draw(design, classes, arguments.out, arguments.width)
+    marked = []
+    if arguments.mark:
+        marked = sorted(name for name in design.cells if fnmatch.fnmatchcase(name.replace("\\", ""), arguments.mark))
+        if not marked:
+            print(f"{TOOL}: FAIL, no cell matches {arguments.mark}")
+            return 1
+        print(f"  {len(marked)} cells marked ({arguments.mark})")
+
+    width, height = draw(design, classes, arguments.out, arguments.width, marked)
     print(f"{TOOL}: {arguments.out}, {width} x {height} pixels")
     return 0
 

@@ -5,10 +5,12 @@
 CENSUS_STAGE ?= $(FINAL_STAGE)
 CENSUS_DIR   ?= $(BUILD)/census/$(CENSUS_STAGE)
 HOLD_CENSUS   = python3 scripts/hold_census.py
+# The stage DEFs that tell when each hold buffer came are the released level's at an ECO level.
+CENSUS_FLOW  ?= $(if $(ECO),$(FROZEN_FLOW_DIR),$(FLOW_DIR))
 
 .PHONY: hold-census hold-census-fault
 hold-census: $(CENSUS_DIR)/hold_buffers.tsv
-	@$(HOLD_CENSUS) --dir $(CENSUS_DIR) --flow $(FLOW_DIR) --out $(CENSUS_DIR)/census.rst
+	@$(HOLD_CENSUS) --dir $(CENSUS_DIR) --flow $(CENSUS_FLOW) --out $(CENSUS_DIR)/census.rst
 	@cat $(CENSUS_DIR)/census.rst
 
 $(CENSUS_DIR)/hold_buffers.tsv: $(FLOW_DIR)/$(CENSUS_STAGE).odb flow/hold_census.tcl
@@ -49,7 +51,7 @@ hold-census-fault: $(CENSUS_DIR)/hold_buffers.tsv
 	@sed '5s/\t[^\t]*$$//' $(CENSUS_DIR)/hold_buffers.tsv > $(CENSUS_DIR)/fault/hold_buffers.tsv
 	@if cmp -s $(CENSUS_DIR)/hold_buffers.tsv $(CENSUS_DIR)/fault/hold_buffers.tsv; then \
 	  echo "hold-census-fault: the case changed nothing"; exit 1; fi
-	@if $(HOLD_CENSUS) --dir $(CENSUS_DIR)/fault --flow $(FLOW_DIR) --out $(CENSUS_DIR)/fault/census.rst \
+	@if $(HOLD_CENSUS) --dir $(CENSUS_DIR)/fault --flow $(CENSUS_FLOW) --out $(CENSUS_DIR)/fault/census.rst \
 	  > $(CENSUS_DIR)/fault/census.log; then echo "hold-census-fault: the short row passed"; exit 1; fi
 	@grep -q "hold_buffers.tsv:5: 10 fields, 11 expected" $(CENSUS_DIR)/fault/census.log \
 	  || { cat $(CENSUS_DIR)/fault/census.log; exit 1; }

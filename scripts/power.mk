@@ -9,7 +9,7 @@
 SOC_M8_WIDTH    ?= 1.6
 SOC_M8_PITCH    ?= 20
 SOC_M8_OFFSET   ?= 8.51
-SOC_GRID_FILE   := signoff/$(DESIGN).soc_grid.toml
+SOC_GRID_FILE   := $(firstword $(wildcard signoff/$(LEVEL).soc_grid.toml) signoff/$(DESIGN).soc_grid.toml)
 SOC_GRID_DIR     = $(BUILD)/power
 SOC_FEED_POINTS  = python3 scripts/soc_feed_points.py --width $(SOC_M8_WIDTH) --pitch $(SOC_M8_PITCH) \
                    --offset $(SOC_M8_OFFSET)

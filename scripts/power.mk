@@ -9,10 +9,18 @@
 SOC_M8_WIDTH    ?= 1.6
 SOC_M8_PITCH    ?= 20
 SOC_M8_OFFSET   ?= 8.51
-SOC_GRID_FILE   := $(firstword $(wildcard signoff/$(LEVEL).soc_grid.toml) signoff/$(DESIGN).soc_grid.toml)
+SOC_GRID_FILE   := signoff/$(LEVEL).soc_grid.toml
 SOC_GRID_DIR     = $(BUILD)/power
 SOC_FEED_POINTS  = python3 scripts/soc_feed_points.py --width $(SOC_M8_WIDTH) --pitch $(SOC_M8_PITCH) \
-                   --offset $(SOC_M8_OFFSET)
+                   --offset $(SOC_M8_OFFSET) $(if $(SOC_M8_VSS_OFFSET),--vss-offset $(SOC_M8_VSS_OFFSET))
+
+# The four-lane ECO level is judged with each rail at its own worst phase. Its M7 straps of both
+# nets end 172.269 um above the south edge, so an M8 strap centred at 171.47 um clips their ends
+# and feeds nothing, and the last crossing of each net lies a whole pitch and more below the end.
+ifeq ($(LEVEL),islander_eis_l4_capability)
+SOC_M8_OFFSET     := 11.47
+SOC_M8_VSS_OFFSET := 11.47
+endif
 
 .PHONY: soc-feed-points soc-feed-points-check soc-feed-points-fault
 

@@ -148,7 +148,7 @@ def number(value):
     return f"{value:.3f}".rstrip("0").rstrip(".")
 
 
-def write_text(arguments, units, die, straps, sources):
+def write_text(arguments, units, die, straps, sources, gap):
     width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
     name = arguments.name or os.path.basename(arguments.out or arguments.check)
     lines = [
@@ -161,8 +161,26 @@ def write_text(arguments, units, die, straps, sources):
         + ", ".join(f"{len(straps[net])} {net}" for net in NETS) + f" {PIN_LAYER} straps.",
         f"# Assumed SoC grid on M8: horizontal straps {number(arguments.width)} um wide, those of one net "
         f"{number(arguments.pitch)} um apart,",
-        f"# the first VDD strap centred {number(arguments.offset)} um above the die's south edge and the VSS "
-        "straps midway between them.",
+    ]
+    if arguments.vss_offset is None:
+        lines.append(f"# the first VDD strap centred {number(arguments.offset)} um above the die's south edge and the VSS "
+                     "straps midway between them.")
+    else:
+        # A net's last crossing lies at most one pitch and half a strap width, less one database unit,
+        # below the north end of its M7 straps. The banner calls the phases worst only at that depth.
+        most = round((arguments.pitch + arguments.width / 2) * units) - 1
+        worst = all(gap[net] == most for net in NETS)
+        lines += [
+            f"# the first VDD strap centred {number(arguments.offset)} um and the first VSS strap centred "
+            f"{number(arguments.vss_offset)} um above the die's south edge.",
+            f"# The last VDD crossing lies {gap['VDD'] / units:.3f} um and the last VSS crossing {gap['VSS'] / units:.3f} um "
+            f"below the north end of the {PIN_LAYER} straps,",
+            "# the most that the pitch allows, so each net stands at its own worst phase." if worst
+            else "# so each net stands at a phase of its own.",
+            "# The static drop of one net depends only on its own feed points, so the two nets' straps",
+            "# need not belong to one physical grid.",
+        ]
+    lines += [
         "# A V7 array fills each crossing of an M8 strap with an M7 strap of the same net, and the",
         "# net is fed at the crossing's centre on M7. A strap that clips the end of an M7 strap feeds nothing.",
         "",
@@ -183,6 +201,8 @@ def main():
     parser.add_argument("--width", type=float, required=True, help="M8 strap width in um")
     parser.add_argument("--pitch", type=float, required=True, help="M8 pitch of one net in um")
     parser.add_argument("--offset", type=float, required=True, help="centre of the first VDD strap above the south edge in um")
+    parser.add_argument("--vss-offset", type=float,
+                        help="centre of the first VSS strap above the south edge in um, by default midway between VDD straps")
     output = parser.add_mutually_exclusive_group(required=True)
     output.add_argument("--out", help="include file to write")
     output.add_argument("--check", help="include file that must match what would be written")
@@ -193,18 +213,23 @@ def main():
         fail(f"M8 straps {arguments.width} um wide and {arguments.pitch} um apart within a net leave no room for the other net")
     if not 0 <= arguments.offset < arguments.pitch:
         fail(f"offset {arguments.offset} um lies outside the first pitch of {arguments.pitch} um")
+    if arguments.vss_offset is not None and not 0 <= arguments.vss_offset < arguments.pitch:
+        fail(f"VSS offset {arguments.vss_offset} um lies outside the first pitch of {arguments.pitch} um")
 
     units, die, straps = read_def(arguments.def_file)
     width = arguments.width * units
     pitch = arguments.pitch * units
     first = {"VDD": arguments.offset * units, "VSS": (arguments.offset + arguments.pitch / 2) % arguments.pitch * units}
+    if arguments.vss_offset is not None:
+        first["VSS"] = arguments.vss_offset * units
     sources = {}
     for net in NETS:
         centres = strap_centres(first[net], pitch, die[1], die[3])
         sources[net] = crossings(straps[net], centres, width)
         if not sources[net]:
             fail(f"the assumed M8 grid crosses no {PIN_LAYER} strap of {net}")
-    text = write_text(arguments, units, die, straps, sources)
+    gap = {net: round(max(top for _, _, top, _ in straps[net]) - sources[net][-1][1]) for net in NETS}
+    text = write_text(arguments, units, die, straps, sources, gap)
 
     if arguments.check:
         try:

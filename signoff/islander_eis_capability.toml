@@ -2,7 +2,7 @@
 # islander_eis_capability.toml : sign-off of the base block with CAPABILITY
 # ===========================================================================
 
-include = ["signoff/islander_eis.limits.toml", "signoff/islander_eis.soc_grid.toml"]
+include = ["signoff/islander_eis.limits.toml", "signoff/islander_eis_capability.soc_grid.toml"]
 design  = "designs/islander_eis_capability.json"
 
 [files]

@@ -28,7 +28,9 @@ derivative was hardened, which gave R6-1 to R6-3. The derivative's plan
 (specification section 13) was reviewed by one reviewer with the
 requirements, the plan, its limits and the released project, and the five
 faults found (DV-1 to DV-5) were each checked against the frozen RTL built at
-four lanes. Each finding below gives its failing case, its severity, the fix now in
+four lanes. Release 1.2 was read once more before release 1.3, which gave
+R7-1 to R7-4, and the review of the capability ECO's plan (specification
+section 14) gave CAP-1 to CAP-7. Each finding below gives its failing case, its severity, the fix now in
 the specification or the reason for none, and the bench run, model or layout
 run that covers it. Run names are the testbench's plusargs.
 
@@ -440,3 +442,110 @@ The findings and their cover are listed below.
      - A release run with a listed miss is recorded as it ends, and the
        README says on which item the derivative is not signed off.
      - ``runs/release_1_2.rst``.
+   * - R7-1
+     - A driver on an SoC with the derivative reads the same ``ID`` as on the
+       base and zero at index 23, so software cannot tell the lane count or
+       the revision of the block that it drives.
+     - serious
+     - ``CAPABILITY`` at index 23 (the lane count) and ``ID`` 0x45495302
+       (revision 2), made by the capability ECO at both levels
+       (specification section 14, interface section 2).
+     - The patched bench's ``test=registers``, ``test=clk_reset`` and
+       ``test=ring_handshake`` read ``ID`` and ``CAPABILITY`` with each
+       level's lane count, on the RTL and in the command's gate simulation
+       of both netlists. The command's ``equiv`` proves the changed layout
+       against the patched synthesis and ``rtl`` against the patched RTL
+       (``runs/eco_1_capability.rst``).
+   * - R7-2
+     - Five mutants survive at four lanes with no better test (5, 14, 18,
+       91 and 95). Mutant 91 lets any ring access write a register, and 5
+       sits on the DR-1 bypass, which the four-lane cases no longer reach.
+     - serious
+     - Five new cases in ``more/`` folders of each level's case data, run
+       within the existing angles, frame and stress runs, and a check in
+       the registers run that a read ignores its data bytes. The base's
+       runs keep their figures and verdicts.
+     - ``signoff run signoff/islander_eis_l4.toml --only coverage,mutants``
+       on the frozen RTL: 30 of 30 and 20 of 20 caught
+       (``doc/verification.rst`` section 4).
+   * - R7-3
+     - The derivative's static IR is judged at the base's phase of the SoC
+       grid, which on the taller die is not its worst (VDD 0.79% there,
+       1.81% at the VDD straps' worst phase), and the VSS worst phase was not
+       run.
+     - moderate
+     - The four-lane ECO level is judged with each rail at its own worst
+       phase of the 20 um grid, in its own feed-point file.
+     - The ``ir`` check of ``islander_eis_l4_capability``, both rails, in its
+       recorded run (``runs/ir_2_l4_phase.rst``, ``runs/eco_1_capability.rst``).
+   * - R7-4
+     - The flow keeps one settings file per level, where the requirements
+       describe setup, floorplan, clock and ECO files per block.
+     - minor
+     - Open. Moving the settings changes the scripts that build the released
+       databases, whose stamps hash them, so it waits for the next change of
+       those scripts (CAP-5).
+     - None yet.
+   * - CAP-1
+     - The ECO removes the gates that fed only the changed ``ack_rdata``
+       bits, and any hold buffers on their data pins. The frozen placement
+       check counts a removed start cell, an exception for fillers matches
+       nothing and fails, and repair could remove a start buffer or move an
+       upsized cell.
+     - serious
+     - Start cells are locked and dont_touch, so repair only adds cells. The
+       removed cells are listed by name in ``[frozen] except`` with their
+       reason, and the goals bound the cells added, removed and moved.
+     - Check ``frozen`` and ``goals`` of both ECO levels: 0 moved, 32 and 45
+       removed as listed, 78 and 84 added.
+   * - CAP-2
+     - The frozen start was given as a database, which the sign-off command
+       cannot read, so the check could not run.
+     - moderate
+     - The start is the rebuilt release 1.2 DEF of each level.
+     - Check ``frozen`` of both ECO levels.
+   * - CAP-3
+     - The record file has rows only for the released levels, so a first
+       ``--release`` run of an ECO level fails its record check, and
+       ``--record`` cannot be combined with ``--release``.
+     - moderate
+     - A whole ``--record`` run of each ECO level before its release run,
+       committed.
+     - ``runs/signoff.csv`` rows of both ECO levels
+       (``runs/eco_1_capability.rst``).
+   * - CAP-4
+     - Hold slack at FF is 3.1 and 3.2 ps at sign-off, and the flow's
+       extraction reads up to 5.4 ps optimistic, so repairing only where the
+       change cost slack can leave a new path negative. An incremental route
+       can move clock trunks, which the frozen check does not compare.
+     - moderate
+     - Hold is repaired on the changed endpoints to 5.4 ps, and the clock
+       report of each ECO level is compared with release 1.2's sink by sink
+       within 1 ps.
+     - ``make clock-compare`` and ``clock-compare-fault`` at both ECO levels;
+       checks ``slack`` and ``clocks``.
+   * - CAP-5
+     - The plan put the ECO in the level's ECO settings, which the frozen
+       hold ECO stage hashes, so every edit of the ECO would rebuild and
+       change the released database. Moving the settings into new files in
+       this release would do the same.
+     - moderate
+     - The ECO is a stage of its own (``eco/capability/layout.tcl``, a
+       settings file per level, its own stamp) after the hold ECO stage. The
+       split of the flow's settings files waits (R7-4).
+     - ``signoff run signoff/islander_eis.toml --only rebuilt`` and the same
+       for ``islander_eis_l4`` in the release run (``runs/release_1_3.rst``).
+   * - CAP-6
+     - CI was to give the ECO levels only the patched bench, while the
+       requirements ask for the early sign-off of every level.
+     - moderate
+     - CI runs the patch, the patched bench at both ECO levels and the early
+       sign-off of each ECO level on its patched synthesis.
+     - ``make ci`` (``.ci/run``); the README states its time.
+   * - CAP-7
+     - The bench has twelve runs at most and both design descriptions hold
+       twelve, so a new four-lane run fails the design check.
+     - minor
+     - The tests for the four-lane survivors are new cases and checks within
+       the existing twelve runs (R7-2).
+     - Check ``design`` at every level.

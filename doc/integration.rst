@@ -350,3 +350,40 @@ and 3.916 from a warm cache at 0 degrees. The eight scan chains hold 1,887
 to 1,888 flops each, chain 2 starting with the 65 ``ring_clk`` flops and the
 lockup latch, and the instance names of its netlist and views begin with
 ``u_core.``.
+
+11 Release 1.3: the capability ECO
+==================================
+
+Release 1.3 gives both levels revision 2 of the register map (interface
+section 2), with ``CAPABILITY`` at index 23 and ``ID`` 0x45495302, by a
+functional ECO on each released routed block (specification section 14). The
+ports, pin shapes, pin order, outline, clock tree and placement of every
+released cell are those of release 1.2, and the sign-off's ``frozen`` check
+holds each ECO level to them. Only the cells of the register read
+multiplexer that feed ``ack_rdata`` bits 0 and 1 (bits 0 to 2 at four lanes)
+were replaced, and no register, scan chain or clock cell changed.
+
+The hand-off views of each ECO level stand in ``build/islander_eis_capability/views``
+and ``build/islander_eis_l4_capability/views`` and are committed under
+``views/islander_eis_capability`` and ``views/islander_eis_l4_capability``.
+What changed against release 1.2 is listed below.
+
+=====================  =============================================================
+view                   against release 1.2
+=====================  =============================================================
+LEF abstract           unchanged, byte for byte, at both levels
+constraints            unchanged (``func.sdc``, ``shift.sdc``, ``func_views.sdc``)
+Liberty, SS and FF     new files. The area grows by 2.58 um2 (base) and 2.35 um2
+                       (derivative). No arc moved by more than 0.43 ps (base) and
+                       0.08 ps (derivative), the largest at a scan output.
+netlist                new file, the changed cells included
+SPEF                   new file, named ``12_capability.spef`` after the ECO stage
+GDS                    new file, the same cell name and outline
+=====================  =============================================================
+
+The clock insertion of each ECO level equals release 1.2's. Every clock sink
+arrives within 1 ps of its release 1.2 arrival at SS and FF
+(``make clock-compare ... ECO=capability``, figures in
+``runs/eco_1_capability.rst``), so a top balanced to release 1.2 needs no new
+balance. A top that moves from release 1.2 to 1.3 takes the new Liberty,
+netlist, SPEF and GDS and keeps its floorplan and pin connections.

@@ -917,3 +917,96 @@ setup, floorplan, clock tree and ECO settings, and the derivative builds in
 ``build/islander_eis_l4``. The derivative uses the base's release 1.1 methods
 from its first layout: the scan chains are ordered after the tree, and the
 hold margins are those of section 12.7.
+
+14 Capability register (release 1.3)
+====================================
+
+14.1 Function
+-------------
+
+Revision 2 of the block adds the read-only register ``CAPABILITY`` at index
+23, whose bits 3:0 give the lane count (3 at ``islander_eis``, 4 at
+``islander_eis_l4``), and ``ID`` reads 0x45495302. A write to either is
+accepted and changes nothing. Both values are constants in the register read
+multiplexer in front of ``ack_rdata``, so no register is added and the scan
+chains and the clock tree are unchanged. The next state of ``ack_rdata`` bits
+0 and 1 changes at both levels (``ID`` 0x01 to 0x02, ``CAPABILITY`` 3), and
+that of bit 2 at four lanes (``CAPABILITY`` 4). The other 29 bits keep their
+function.
+
+14.2 Change as an ECO
+---------------------
+
+Release 1.2 is with chip integration, so revision 2 is made on the two
+released routed databases, and nothing that met its targets is laid out
+again. The frozen RTL under ``rtl/`` and the scripts that build the released
+databases are unchanged, and ``make`` still rebuilds each release 1.2
+database. The change is held in ``eco/capability`` as patches, which make
+applies to a copy of ``rtl/`` and ``tb/`` in the ECO level's build folder
+(``1_rtl.patch`` gives ``config_registers`` the parameter ``LANES`` and the
+new read value, ``2_bench.patch`` the testbench's expected values). A hunk
+that does not apply exactly, without fuzz or offset, stops the build. The
+reference model programs registers but reads none back, so it has no patch.
+
+The ECO stage (``eco/capability/layout.tcl``, with one settings file per
+level) follows the hold ECO stage of the released flow and has its own
+stamp, so no edit of it rebuilds the released database. It runs as follows.
+
+* The patched copy is synthesized with the released synthesis script.
+  ``scripts/eco_cones.py`` takes the fan-in cone of each changed register
+  from that netlist, back to register outputs, which keep their names
+  between the two syntheses. Gate and net names do not match, so the whole
+  cone is copied.
+* The released routed block is read with its extraction. Fill is removed,
+  every start cell is locked in place and set dont_touch, and the cones are
+  built as new cells named with the prefix ``eco_capability_``. Each changed
+  register's data pin is moved to its new cone, and the start cells that
+  then drive nothing are removed and listed.
+* The new cells start at the mean of the cells on their nets and are
+  legalized into free sites. The changed nets lose their wires and are
+  routed incrementally.
+* The block is extracted. Hold is repaired where the change left an end
+  under the ECO hold margin of 5.4 ps (section 12.7), and setup where it
+  cost slack, only by new buffers. Fill is placed again and the database,
+  netlist, extraction, GDS and views are written.
+
+14.3 Size of the change
+-----------------------
+
+The cells added and removed by the stage, and the slack of the changed
+endpoints at the flow's extraction, are given below (``make ... ECO=capability``,
+report ``12_capability_cells.txt``). Neither level needed a repair buffer.
+
+==========================  =====================  =====================
+item                        islander_eis           islander_eis_l4
+==========================  =====================  =====================
+changed registers           ack_rdata[1:0]         ack_rdata[2:0]
+cells added (the cones)     78                     84
+start cells removed         32                     45
+repair cells added          0                      0
+least setup slack, SS       244.9 ps (was 283.7)   159.8 ps (was 240.7)
+least hold slack            52.4 ps (was 60.1)     49.3 ps (was 44.0)
+==========================  =====================  =====================
+
+The removed cells are the gates of the old read multiplexer that fed only
+the changed bits and the inverters of ``roll_current`` bits 0 and 1 (bits 0
+to 2 at four lanes) that fed only those gates. Hold buffers on the changed
+data pins would have been removed with them, and there were none.
+
+14.4 Sign-off levels
+--------------------
+
+Each ECO level has its own sign-off configuration with the released level's
+locked limits: ``signoff/islander_eis_capability.toml`` and
+``signoff/islander_eis_l4_capability.toml``. The top module, GDS and LEF cell
+keep the released names. The configuration names the patched copy's design
+description and its synthesized netlist, so that the equivalence check proves
+the changed layout against the patched RTL. Its ``[frozen]`` table starts
+from the released routed DEF and keeps the ports, pin shapes, pin order,
+outline, clock tree and placement. Its exceptions are exactly the removed
+start cells, by name, and its goals are no start cell moved, the removed
+cells as listed, and at most twice the cone cells added. The clock arrival
+of every sink must lie within 1 ps of the released block's at SS and FF
+(``make clock-compare``), since the SoC balances to the released insertion.
+The four-lane ECO level is judged at each rail's worst phase of the SoC grid
+(section 13 and ``runs/ir_2_l4_phase.rst``).

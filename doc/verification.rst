@@ -161,3 +161,36 @@ no.    mutant                          caught by
                                        prefetcher's first stage while a 270 degree strip
                                        crosses source row 128.
 =====  ==============================  ===================================================
+
+5 ECO levels
+============
+
+The capability ECO (specification section 14) runs the same testbench on the
+patched copy of the RTL and bench in each ECO level's build folder
+(``eco/capability/2_bench.patch``): ``ID`` reads 0x45495302, ``CAPABILITY``
+reads the lane count at reset and after writes of all ones, and indices 24
+to 31 read zero. The released bench fails on the patched RTL in the runs
+``clk_reset``, ``ring_handshake`` and ``registers`` (seven errors), so the
+register checks see the change. All twelve runs pass at both ECO levels on
+the patched RTL and print the same FIGURE lines as release 1.2
+(``make bench ECO=capability``, with ``DESIGN=islander_eis_l4``), and the
+sign-off command's gate-level runs pass on the patched synthesis and the
+changed layout at both levels (24 of 24).
+
+The whole recorded runs of the ECO levels (``runs/eco_1_capability.rst``)
+gave, on the patched RTL:
+
+==============================  =======================  =======================
+figure                          ``islander_eis_          ``islander_eis_l4_
+                                capability``             capability``
+==============================  =======================  =======================
+lines covered                   99.17%                   99.16%
+branches covered                98.52%                   98.49%
+mutants, general draw           27 of 30                 30 of 30
+mutants, control logic          20 of 20                 20 of 20
+==============================  =======================  =======================
+
+The base's three survivors are mutants 17, 21 and 25, the same lines and
+changes as those of section 2 (the draw's ``mutants.csv`` names them), and
+survive for the reasons given there. The four-lane level catches every mutant of its
+draw.

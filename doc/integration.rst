@@ -361,7 +361,9 @@ ports, pin shapes, pin order, outline, clock tree and placement of every
 released cell are those of release 1.2, and the sign-off's ``frozen`` check
 holds each ECO level to them. Only the cells of the register read
 multiplexer that feed ``ack_rdata`` bits 0 and 1 (bits 0 to 2 at four lanes)
-were replaced, and no register, scan chain or clock cell changed.
+were replaced, and two inverters of the roll estimator (three at four lanes)
+that fed only that multiplexer were removed; no register, scan chain or
+clock cell changed.
 
 The hand-off views of each ECO level stand in ``build/islander_eis_capability/views``
 and ``build/islander_eis_l4_capability/views`` and are committed under

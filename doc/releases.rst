@@ -15,7 +15,10 @@ either one rebuilds the same block. Git tags may exist in a working copy, but
 nothing in the repository depends on them.
 
 The RTL was frozen at commit ``c58d378`` (2026-12-21), and every release below
-is built from that RTL.
+is built from that RTL. From release 1.3 on, a released block may change by an
+ECO: a patch in ``eco/`` that make applies to a copy of the RTL, and a layout
+stage on the released block's routed database, which the frozen scripts
+still rebuild.
 
 1 Releases
 ==========
@@ -25,19 +28,40 @@ The table lists every release, newest first.
 =======  ===========  ============  ==========================  ==========
 release  built        record        run record                  date
 =======  ===========  ============  ==========================  ==========
-1.2      ``2592902``  see below     ``runs/release_1_2.rst``    2026-12-22
+1.3      ``b2aafc2``  see below     ``runs/release_1_3.rst``    2026-12-22
+1.2      ``2592902``  ``e591c4f``   ``runs/release_1_2.rst``    2026-12-22
 1.1      ``6978294``  ``c7feed3``   ``runs/release_1_1.rst``    2026-12-22
 1.0      ``3eb2c51``  ``3130030``   ``runs/release_1_0.rst``    2026-12-21
 =======  ===========  ============  ==========================  ==========
 
 The record commit of the newest release is the commit that adds its run
-record, which ``git log --diff-filter=A -- runs/release_1_2.rst`` names. It
+record, which ``git log --diff-filter=A -- runs/release_1_3.rst`` names. It
 is written into this table by the next release.
 
 2 Changes
 =========
 
-2.1 Release 1.2
+2.1 Release 1.3
+---------------
+
+A functional ECO on both released blocks of release 1.2. The read-only
+register ``CAPABILITY`` at index 23 gives the lane count (3 or 4), and
+``ID`` reads 0x45495302, revision 2, so that software can tell the level and
+revision of the block that it drives (specification section 14). The change
+is the capability ECO (``eco/capability/``): a patch of the RTL and bench,
+applied to a copy, and a layout stage on each routed database of release 1.2
+that rebuilds the changed read multiplexer's cones with the released
+placement, pins, outline and clock tree kept. The released blocks are the ECO
+levels ``islander_eis_capability`` and ``islander_eis_l4_capability``, each
+with its own sign-off configuration, ``[frozen]`` table, goals and committed
+views. The four-lane ECO level's IR is judged with each rail at its worst
+phase of the SoC grid. The five mutants that survived at four lanes are
+caught by five new cases and a register check. The LEF, pins, outline and
+clock insertion are those of release 1.2; the Liberty, netlist, extraction
+and GDS change (``doc/integration.rst`` section 11, ``doc/design_review.rst``
+R7-1 to R7-4 and CAP-1 to CAP-7).
+
+2.2 Release 1.2
 ---------------
 
 A release of two levels from the same frozen RTL. The base ``islander_eis``
@@ -51,7 +75,7 @@ stage stops on any unexpected warning of the merge, and the setup loss from
 release 1.0 to 1.1 is traced to one input path (``doc/design_review.rst``,
 R6-1 to R6-3, and DV-1 to DV-5 for the derivative's plan).
 
-2.2 Release 1.1
+2.3 Release 1.1
 ---------------
 
 A recovery release with the RTL unchanged. The scan chains are ordered by the
@@ -66,7 +90,7 @@ by commits in this log, and the hold section of the clock report explains why
 its func and shift figures agree and adds the scan hops alone
 (``doc/design_review.rst``, R5-1 to R5-3).
 
-2.3 Release 1.0
+2.4 Release 1.0
 ---------------
 
 First release. The routed block, its hand-off views, clock report and view

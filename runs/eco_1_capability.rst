@@ -222,8 +222,8 @@ The command's verdict and the lines that concern the ECO read:
 
 The ``ir`` figures take the derivative's own feed-point file, with each rail
 at its worst phase of the 20 um SoC grid (``runs/ir_2_l4_phase.rst``). The
-``rtl`` check, as at release 1.2, proves all but 433 register bits of the
-lanes' interpolation and covers those by random runs; the ``equiv`` check
+``rtl`` check proves all but 433 compare points, in the lanes'
+interpolation registers, which rest on random runs; the ``equiv`` check
 proves the changed layout equal to the patched synthesis in full.
 
 3.3 Project scripts
@@ -309,8 +309,12 @@ The four-lane block's picture is
 7. Not checked
 --------------
 
-* The ``rtl`` check of the four-lane level leaves 433 compare points to
-  random runs, as at release 1.2.
+* The ``rtl`` check leaves compare points of the lanes' interpolation
+  registers to 64 random runs of 20,000 cycles rather than a proof: 361 of
+  45,529 at the base (in the release run) and 433 of 47,038 at four lanes.
+  The base's sign-off 3 had 359 such points (``runs/signoff_3.rst``). The
+  ``equiv`` check proves the changed layout against the patched synthesis
+  in full at both levels.
 * The derivative's feed-point file places VDD and VSS at the same offset,
   each at its own worst phase. No single physical grid puts both nets there,
   so the file is a per-rail worst case, not one grid.

@@ -35,3 +35,5 @@ release_1_2,whole RTL LANES 3,11_eco,17.7,0.0,3.1,0,0,10300.1,55.7,base: SIGNOFF
 release_1_2,whole RTL LANES 4,11_eco,23.8,0.0,3.2,0,0,11098.1,55.7,derivative: SIGNOFF PASS with --release (30 passed); figures equal to its record; own scripts pass; built commit 2592902
 eco_1_capability,patched RTL LANES 3,12_capability,18.1,0.0,3.1,0,0,10302.7,55.7,base ECO level: SIGNOFF PASS with --record (30 passed); 78 cells added and 32 removed as listed and 0 moved; every clock sink within 0.61 ps of release 1.2; own scripts pass
 eco_1_capability,patched RTL LANES 4,12_capability,23.8,0.0,3.2,0,0,11100.4,55.7,four-lane ECO level: SIGNOFF PASS with --record (30 passed); 84 cells added and 45 removed as listed and 0 moved; every clock sink within 0.45 ps of release 1.2; IR 1.82% on each rail at its worst phase; mutants 30 of 30
+release_1_3,patched RTL LANES 3,12_capability,18.1,0.0,3.1,0,0,10302.7,55.7,base ECO level: SIGNOFF PASS with --release (31 passed: frozen and record included); release 1.2 database rebuilt equal; own scripts pass; built commit b2aafc2
+release_1_3,patched RTL LANES 4,12_capability,23.8,0.0,3.2,0,0,11100.4,55.7,four-lane ECO level: SIGNOFF PASS with --release (31 passed: frozen and record included); release 1.2 database rebuilt equal; own scripts pass; built commit b2aafc2

@@ -21,6 +21,7 @@
     "rtl/position_stepper.sv",
     "rtl/register_ring.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_cells.sv",
     "rtl/roll_estimator.sv",
     "rtl/roll_history.sv",
     "rtl/row_table.sv",

@@ -2,7 +2,9 @@
 // config_registers.sv : register map, status and shadow copies
 // ===========================================================================
 
-module config_registers (
+module config_registers #(
+  parameter int LANES = 3
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        req_valid,
@@ -73,8 +75,21 @@ module config_registers (
   localparam logic [4:0] INDEX_FRAME_T0        = 5'd20;
   localparam logic [4:0] INDEX_ROW_TIME        = 5'd21;
   localparam logic [4:0] INDEX_ROLL            = 5'd22;
+  localparam logic [4:0] INDEX_CAPABILITY      = 5'd23;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4549_5301;
+  localparam logic [23:0] BLOCK_CODE     = 24'h45_4953;
+  localparam logic [3:0]  BASE_REVISION  = 4'd2;
+  localparam logic [31:0] CAPABILITY     = {28'd0, 4'(LANES)};
+
+  // ID bits 3:0 come from tie cells, so that a metal-only change can step them.
+  logic [3:0]  metal_revision;
+  logic [31:0] block_id;
+
+  revision_cells u_revision_cells (
+    .metal_revision (metal_revision)
+  );
+
+  assign block_id = {BLOCK_CODE, BASE_REVISION, metal_revision};
 
   // -------------------------------------------------------------------------
   // Programmed registers
@@ -267,7 +282,7 @@ module config_registers (
 
   always_comb begin
     case (request_index)
-      INDEX_ID:              read_value = BLOCK_ID;
+      INDEX_ID:              read_value = block_id;
       INDEX_STATUS:          read_value = {24'd0, status};
       INDEX_SRC_BASE:        read_value = {src_base, 4'd0};
       INDEX_SRC_PITCH:       read_value = {src_pitch, 4'd0};
@@ -289,6 +304,7 @@ module config_registers (
       INDEX_FRAME_T0:        read_value = frame_t0;
       INDEX_ROW_TIME:        read_value = {8'd0, row_time};
       INDEX_ROLL:            read_value = {12'd0, roll_current};
+      INDEX_CAPABILITY:      read_value = CAPABILITY;
       default:               read_value = '0;
     endcase
   end

@@ -175,7 +175,9 @@ module islander_eis #(
   logic [31:0] cfg_frame_t0;
   logic [23:0] cfg_row_time;
 
-  config_registers u_config_registers (
+  config_registers #(
+    .LANES (LANES)
+  ) u_config_registers (
     .clk                 (clk),
     .rst                 (rst),
     .req_valid           (reg_req_valid),

@@ -2,7 +2,9 @@
 # setup.tcl : reads the kit, the design and its constraints
 # ---------------------------------------------------------------------------
 
-source $::env(FLOW_CONFIG)
+foreach settings $::env(FLOW_CONFIG) {
+  source $settings
+}
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $::env(THREADS)
 

@@ -23,13 +23,14 @@ CLOCK_PASS = {"GCLK": "CLK", "Y": "A"}
 # ---------------------------------------------------------------- inputs
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -362,7 +363,7 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed design to the floorplan and scan targets.")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, nargs="+")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("lefs", nargs="+")
     arguments = parser.parse_args()

@@ -365,7 +365,7 @@ def write(args, settings, scenes):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock tree hand-off document from the routed arrival tables")
-    parser.add_argument("--config", required=True, help="layout settings with the clock limits and the hierarchy prefix")
+    parser.add_argument("--config", required=True, nargs="+", help="layout settings with the clock limits and the hierarchy prefix")
     parser.add_argument("--commit", required=True, help="commit of the tree, as git describe gives it")
     parser.add_argument("--hold", help="section on hold across the clock branches, appended last")
     parser.add_argument("--out", required=True, help="document to write")

@@ -29,13 +29,14 @@ class TableError(Exception):
     pass
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -185,7 +186,7 @@ def limits(settings):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock tree report from per-corner arrival tables")
-    parser.add_argument("--config", required=True, help="layout settings with the clock limits and the hierarchy prefix")
+    parser.add_argument("--config", required=True, nargs="+", help="layout settings with the clock limits and the hierarchy prefix")
     parser.add_argument("--out", required=True, help="report to write")
     parser.add_argument("tables", nargs="+", help="arrival tables of one stage and mode, one a corner, slow first")
     args = parser.parse_args()

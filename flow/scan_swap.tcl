@@ -53,9 +53,15 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
-# Tie cells left without a load go with their nets.
+# Tie cells left without a load go with their nets, except the metal revision's pairs, whose unused
+# cell is where a metal-only change moves the bit.
+set revision_kept 0
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {[string match $revision_cells [$inst getName]]} {
+    incr revision_kept
+    continue
+  }
   set net [[$inst getFirstOutput] getNet]
   if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
     odb::dbInst_destroy $inst
@@ -63,6 +69,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {$revision_kept != 8} {
+  error "scan: $revision_kept revision tie cells found, 8 expected"
+}
+
 global_connect
-puts "scan: $swapped flops swapped, $gates clock gates opened by scan_en"
+puts "scan: $swapped flops swapped, $gates clock gates opened by scan_en, $revision_kept revision cells kept"
 save_stage 4_scan

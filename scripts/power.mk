@@ -4,23 +4,24 @@
 
 # The SoC grid's M8 straps feed the M7 pins through V7 arrays where they cross. The four tag
 # SRAMs sit at the north end of the M7 straps, so the drop grows with the distance from that end
-# to the last crossing of a net. The offset of 8.51 um puts the last VDD crossing a whole pitch
-# below the end, which is the worst phase of a 20 um grid for VDD, the more sensitive rail.
+# to the last crossing of a net. The grid's phase is not known to the block, so each rail is judged
+# at its own worst phase: the M8 strap after its last crossing just clips the ends of the M7 straps
+# and feeds nothing. Both nets' straps end at the same height, so one offset serves both rails.
+# The file then holds each rail at its worst phase, not one physical grid.
 SOC_M8_WIDTH    ?= 1.6
 SOC_M8_PITCH    ?= 20
-SOC_M8_OFFSET   ?= 8.51
 SOC_GRID_FILE   := signoff/$(LEVEL).soc_grid.toml
 SOC_GRID_DIR     = $(BUILD)/power
 SOC_FEED_POINTS  = python3 scripts/soc_feed_points.py --width $(SOC_M8_WIDTH) --pitch $(SOC_M8_PITCH) \
                    --offset $(SOC_M8_OFFSET) $(if $(SOC_M8_VSS_OFFSET),--vss-offset $(SOC_M8_VSS_OFFSET))
 
-# The four-lane ECO level is judged with each rail at its own worst phase. Its M7 straps of both
-# nets end 172.269 um above the south edge, so an M8 strap centred at 171.47 um clips their ends
-# and feeds nothing, and the last crossing of each net lies a whole pitch and more below the end.
-ifeq ($(LEVEL),islander_eis_l4_capability)
+# The base's M7 straps end 169.299 um above the south edge, the derivative's 172.269 um.
+ifeq ($(DESIGN),islander_eis_l4)
 SOC_M8_OFFSET     := 11.47
-SOC_M8_VSS_OFFSET := 11.47
+else
+SOC_M8_OFFSET     := 8.51
 endif
+SOC_M8_VSS_OFFSET := $(SOC_M8_OFFSET)
 
 .PHONY: soc-feed-points soc-feed-points-check soc-feed-points-fault
 

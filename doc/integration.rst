@@ -187,8 +187,9 @@ timing of the frame and are read at START with the other pass registers.
 7 Test
 ======
 
-Every flop is on one of eight scan chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``. The chains are stitched by location after placement and
+Every flop of the design is on one of eight scan chains from ``scan_in[7:0]``
+to ``scan_out[7:0]``. The spare flops that release 2.0 adds are on none
+(section 12). The chains are stitched by location after placement and
 ordered again by the clock tree once it stands, so that consecutive flops
 share a leaf of the tree (specification 12.7). Shift runs at 100 MHz.
 ``scan_en`` selects the scan inputs and holds every clock gate open through its
@@ -356,19 +357,22 @@ lockup latch, and the instance names of its netlist and views begin with
 
 Release 1.3 gives both levels revision 2 of the register map (interface
 section 2), with ``CAPABILITY`` at index 23 and ``ID`` 0x45495302, by a
-functional ECO on each released routed block (specification section 14). The
+functional ECO on each released routed block (section 14 of the specification
+at release 1.3's commit ``b2aafc2``). The
 ports, pin shapes, pin order, outline, clock tree and placement of every
 released cell are those of release 1.2, and the sign-off's ``frozen`` check
 holds each ECO level to them. Only the cells of the register read
 multiplexer that feed ``ack_rdata`` bits 0 and 1 (bits 0 to 2 at four lanes)
 were replaced, and two inverters of the roll estimator (three at four lanes)
-that fed only that multiplexer were removed; no register, scan chain or
+that fed only that multiplexer were removed. No register, scan chain or
 clock cell changed.
 
-The hand-off views of each ECO level stand in ``build/islander_eis_capability/views``
-and ``build/islander_eis_l4_capability/views`` and are committed under
+The hand-off views of each ECO level were written to
+``build/islander_eis_capability/views`` and
+``build/islander_eis_l4_capability/views`` and committed under
 ``views/islander_eis_capability`` and ``views/islander_eis_l4_capability``.
-What changed against release 1.2 is listed below.
+They stand there in release 1.3's commit and have left main with the ECO
+levels (section 12). What changed against release 1.2 is listed below.
 
 =====================  =============================================================
 view                   against release 1.2
@@ -384,8 +388,61 @@ GDS                    new file, the same cell name and outline
 =====================  =============================================================
 
 The clock insertion of each ECO level equals release 1.2's. Every clock sink
-arrives within 1 ps of its release 1.2 arrival at SS and FF
-(``make clock-compare ... ECO=capability``, figures in
-``runs/eco_1_capability.rst``), so a top balanced to release 1.2 needs no new
-balance. A top that moves from release 1.2 to 1.3 takes the new Liberty,
-netlist, SPEF and GDS and keeps its floorplan and pin connections.
+arrived within 1 ps of its release 1.2 arrival at SS and FF (release 1.3's
+``make clock-compare``, figures in ``runs/eco_1_capability.rst``), so a top
+balanced to release 1.2 needs no new balance. A top that moves from release
+1.2 to 1.3 takes the new Liberty, netlist, SPEF and GDS and keeps its
+floorplan and pin connections.
+
+12 Release 2.0: base-layer revision 2
+=====================================
+
+Release 2.0 is a new base-layer revision of both levels, laid out again from
+the RTL (specification section 14). ``ID`` reads 0x45495320 at both levels,
+and ``CAPABILITY`` reads the lane count as in release 1.3, now from the RTL.
+The block gains the eight tie cells of its metal revision and groups of
+spare cells over its standard-cell area, so that a later fix can be made in
+the metal layers alone. Each level's views are written and committed as
+sections 8 and 10 describe. The figures of the release come from its run
+record (``runs/release_2_0.rst``).
+
+Every view is new. What changed against release 1.3 is listed below.
+
+=====================  =============================================================
+view                   against release 1.3
+=====================  =============================================================
+GDS                    new file, a new base-layer revision of the block
+LEF abstract           new file, with the pins, pin order and outline of release 1.3
+Liberty, SS and FF     new files
+netlist                new file, with the revision and spare cells
+SPEF                   new file
+constraints            new files (``func.sdc``, ``shift.sdc``, ``func_views.sdc``),
+                       with the ports, modes, constraints and port budgets of
+                       release 1.3
+=====================  =============================================================
+
+The clock tree is built again, so the insertion of each clock may move
+within its budget of 350 ps at SS. The figures of each branch are in the
+clock reports that the release run writes, ``runs/clock_report.rst`` for the
+base and ``runs/islander_eis_l4/clock_report.rst`` for the derivative. The
+insertion tables of sections 2 and 10 belong to earlier releases, and a top
+balanced to release 1.3 must be balanced again to the new figures.
+
+The pins, pin order and outline of each level equal those of release 1.3.
+``make pin-compare`` checks them against release 1.3's abstracts, which are
+kept as ``views/release_1_3/islander_eis.lef`` and
+``views/release_1_3/islander_eis_l4.lef``. The ports, modes, constraints and
+port budgets are unchanged, and so is the register map except ``ID``. A top
+that moves from release 1.3 to 2.0 therefore keeps its floorplan and pin
+connections, takes every new view and balances its clock tree again.
+
+The spare flops are on no scan chain, so scan test does not cover them, in
+use or not (specification section 14.3). A metal-only revision of release
+2.0 would change only the metal layers and step bits 3:0 of ``ID``. The
+trial of such a change, metal revision 1 on the base with ``ID`` 0x45495321
+(``runs/metal_1_trial.rst``), is not a release.
+
+Release 1.3's ECO levels, with their patches, ECO stage, configurations and
+views, have left main. Release 1.3 builds from its commit by
+``git checkout b2aafc2`` and then ``make signoff ECO=capability`` with the
+arguments that its release record gives (``runs/release_1_3.rst``).

@@ -72,13 +72,13 @@ The four-lane derivative ``islander_eis_l4`` has no parameter and exactly the
 ports above. It holds the block with ``LANES`` = 4 and the default
 ``RING_NODE_ID``. Everything in this document applies to it unchanged, except
 that ``CAPABILITY`` reads 4. Software tells the two levels apart by
-``CAPABILITY``. In revision 1 (releases 1.0 to 1.2) both levels read the same
-``ID`` and zero at index 23, so they could not be told apart by their
-registers. The output image of a pass is
-the same at both levels. The derivative writes up to four output samples a
-cycle in groups four outputs wide, so its pass takes fewer cycles, and the
-set of tiles that it reads along the rotated path can differ by a few tiles
-from the base's, since the groups cover the path in other steps.
+``CAPABILITY``. In releases 1.0 to 1.2 both levels read the same ``ID`` and
+zero at index 23, so they could not be told apart by their registers. The
+output image of a pass is the same at both levels. The derivative writes up
+to four output samples a cycle in groups four outputs wide, so its pass takes
+fewer cycles, and the set of tiles that it reads along the rotated path can
+differ by a few tiles from the base's, since the groups cover the path in
+other steps.
 
 2 Registers
 ===========
@@ -89,42 +89,62 @@ into a shadow copy when ``CONTROL.START`` is accepted, so a write during a pass
 changes the register but not the pass. Bits that the table does not name read
 as zero and ignore writes. Indices 24 to 31 read as zero, and writes to them
 are accepted and ignored, as are writes to the read-only registers. The
-register map below is that of revision 2 (release 1.3), and the column "rev"
-gives the revision in which each register appeared. Bits 7:0 of ``ID`` give the
-revision, so software can tell a block of revision 1 (``ID`` 0x45495301,
-releases 1.0 to 1.2, index 23 reading zero) from a later one.
+register map below is that of release 2.0, and the column "release" gives the
+release in which each register appeared.
 
-=====  ================  ====  ===  ==========  ===================================================
-index  name              type  rev  reset       fields
-=====  ================  ====  ===  ==========  ===================================================
-0      ID                RO    1    0x45495302  block identity; bits 7:0 the revision
-1      CONTROL           WO    1    0           bit 0 START, bit 1 ABORT (write 1 to act)
-2      STATUS            RO,   1    0x02        bit 0 BUSY, bit 1 SWEEP, bit 2 ABORTING, bit 3 DONE,
-                         W1C                    bit 4 RD_ERROR, bit 5 WR_ERROR, bit 6 IDLE,
-                                                bit 7 ABORTED
-3      SRC_BASE          RW    1    0           byte address; bits 3:0 read as zero
-4      SRC_PITCH         RW    1    0           bytes from row to row; bits 3:0 read as zero
-5      SRC_SIZE          RW    1    0           bits 12:0 width W, bits 28:16 height H
-6      DST_BASE          RW    1    0           byte address, a multiple of 128; bits 3:0 read as zero
-7      DST_PITCH         RW    1    0           bytes row to row, a multiple of 128; bits 3:0 read as zero
-8      DST_SIZE          RW    1    0           bits 12:0 width OW, bits 28:16 height OH
-9      PLANE             RW    1    0           bits 1:0, 0 for Y, 1 for Cb, 2 for Cr
-10     SCALE             RW    1    0x10000     bits 16:0, unsigned Q.16
-11     CENTER_X          RW    1    0           signed Q.16, 0 to 2^29 - 1
-12     CENTER_Y          RW    1    0           signed Q.16, 0 to 2^29 - 1
-13     ROLL_CTRL         RW    1    0           bit 0 MANUAL; bit 1 RESTART (write 1, reads 0)
-14     ROLL_MANUAL       RW    1    0           bits 19:0, binary angle
-15     ROLL_OFFSET       RW    1    0           bits 19:0, binary angle
-16     ALPHA             RW    1    0x0400      bits 15:0, unsigned Q0.16
-17     GYRO_K            RW    1    0           bits 15:0, 2^-44 radian per LSB per tick
-18     RATE_K            RW    1    0           bits 15:0, 2^-28 binary angle per LSB per tick
-19     HIST_DECIMATION   RW    1    0           bits 3:0
-20     FRAME_T0          RW    1    0           timestamp of source row 0
-21     ROW_TIME          RW    1    0           bits 23:0, ticks per luma row in Q.8
-22     ROLL              RO    1    0           bits 19:0, roll of the latest IMU beat
-23     CAPABILITY        RO    2    3 or 4      bits 3:0 the lane count, 3 at islander_eis and
-                                                4 at islander_eis_l4; other bits zero
-=====  ================  ====  ===  ==========  ===================================================
+=====  ================  ====  =======  ==========  ===================================================
+index  name              type  release  reset       fields
+=====  ================  ====  =======  ==========  ===================================================
+0      ID                RO    1.0      0x45495320  bits 31:8 the block code 0x454953, bits 7:4 the
+                                                    base-layer revision, bits 3:0 the metal revision
+1      CONTROL           WO    1.0      0           bit 0 START, bit 1 ABORT (write 1 to act)
+2      STATUS            RO,   1.0      0x02        bit 0 BUSY, bit 1 SWEEP, bit 2 ABORTING, bit 3 DONE,
+                         W1C                        bit 4 RD_ERROR, bit 5 WR_ERROR, bit 6 IDLE,
+                                                    bit 7 ABORTED
+3      SRC_BASE          RW    1.0      0           byte address; bits 3:0 read as zero
+4      SRC_PITCH         RW    1.0      0           bytes from row to row; bits 3:0 read as zero
+5      SRC_SIZE          RW    1.0      0           bits 12:0 width W, bits 28:16 height H
+6      DST_BASE          RW    1.0      0           byte address, a multiple of 128; bits 3:0 read as zero
+7      DST_PITCH         RW    1.0      0           bytes row to row, a multiple of 128; bits 3:0 read as zero
+8      DST_SIZE          RW    1.0      0           bits 12:0 width OW, bits 28:16 height OH
+9      PLANE             RW    1.0      0           bits 1:0, 0 for Y, 1 for Cb, 2 for Cr
+10     SCALE             RW    1.0      0x10000     bits 16:0, unsigned Q.16
+11     CENTER_X          RW    1.0      0           signed Q.16, 0 to 2^29 - 1
+12     CENTER_Y          RW    1.0      0           signed Q.16, 0 to 2^29 - 1
+13     ROLL_CTRL         RW    1.0      0           bit 0 MANUAL; bit 1 RESTART (write 1, reads 0)
+14     ROLL_MANUAL       RW    1.0      0           bits 19:0, binary angle
+15     ROLL_OFFSET       RW    1.0      0           bits 19:0, binary angle
+16     ALPHA             RW    1.0      0x0400      bits 15:0, unsigned Q0.16
+17     GYRO_K            RW    1.0      0           bits 15:0, 2^-44 radian per LSB per tick
+18     RATE_K            RW    1.0      0           bits 15:0, 2^-28 binary angle per LSB per tick
+19     HIST_DECIMATION   RW    1.0      0           bits 3:0
+20     FRAME_T0          RW    1.0      0           timestamp of source row 0
+21     ROW_TIME          RW    1.0      0           bits 23:0, ticks per luma row in Q.8
+22     ROLL              RO    1.0      0           bits 19:0, roll of the latest IMU beat
+23     CAPABILITY        RO    1.3      3 or 4      bits 3:0 the lane count, 3 at islander_eis and
+                                                    4 at islander_eis_l4; other bits zero
+=====  ================  ====  =======  ==========  ===================================================
+
+``ID`` reads 0x45495320 at both levels of release 2.0. Its metal revision is
+stepped by a change of the metal layers alone, and its base-layer revision by
+a new layout (:doc:`specification` section 14). Releases before 2.0 used bits
+7:0 as one revision number. Each value of ``ID``, with the release in which
+it appeared, is given below.
+
+=======  ==========  =========================================================
+release  ID          meaning
+=======  ==========  =========================================================
+1.0      0x45495301  revision 1 in bits 7:0, also read by releases 1.1 and 1.2
+1.3      0x45495302  revision 2 in bits 7:0, with ``CAPABILITY`` at index 23
+2.0      0x45495320  base-layer revision 2, metal revision 0
+=======  ==========  =========================================================
+
+Software checks the block code in bits 31:8 and then reads bits 7:4. A value
+of 0 there means the old one-byte numbering, and bits 7:0 then give revision
+1 (releases 1.0 to 1.2, index 23 reading zero) or revision 2 (release 1.3).
+Any other value is the base-layer revision, with the metal revision in bits
+3:0. The old numbering stopped at 2, so it never sets bits 7:4 and the two
+numberings cannot be confused.
 
 STATUS bits behave as follows. ``BUSY`` is set from an accepted START until the
 last write response of the pass, or until an abort completes. ``SWEEP`` is set

@@ -910,103 +910,156 @@ least 3,880 samples per 1,000 cycles (four less 3%).
 13.7 Flow settings
 ------------------
 
-The flow's stage scripts serve both blocks. Each block has its own settings
-file by stage (``flow/config.tcl`` for the base,
-``flow/islander_eis_l4/config.tcl`` for the derivative), which holds its
-setup, floorplan, clock tree and ECO settings, and the derivative builds in
-``build/islander_eis_l4``. The derivative uses the base's release 1.1 methods
-from its first layout: the scan chains are ordered after the tree, and the
-hold margins are those of section 12.7.
+The stage scripts in ``flow/`` form a library that serves both levels. Each
+level keeps its settings by stage of the flow in a folder of its own
+(``flow/islander_eis`` and ``flow/islander_eis_l4``), which holds four files:
+``setup.tcl`` (design, pins, scan, placement, repair and routing),
+``floorplan.tcl`` (outline, macros and power grid), ``clock.tcl`` (clock tree)
+and ``eco.tcl`` (hold ECO, spare cells and revision cells). The library's
+set-up reads the four in turn. The derivative builds in
+``build/islander_eis_l4``. It uses the base's release 1.1 methods from its
+first layout, so the scan chains are ordered after the tree, and the hold
+margins are those of section 12.7. From release 2.0 the flow of both levels
+has the stage ``6_spares`` between chain stitching (``6_scan_stitch``) and
+timing-driven placement (``7_place``), which section 14.3 describes.
 
-14 Capability register (release 1.3)
-====================================
+14 Base-layer revision 2 (release 2.0)
+======================================
+
+Release 2.0 lays out both levels again from the RTL as a new base-layer
+revision. In release 1.3 the register ``CAPABILITY`` and ``ID`` 0x45495302
+were added by an ECO on the routed databases of release 1.2. That ECO, its
+patches and its levels are kept in release 1.3's commit (:doc:`releases`) and
+are no longer part of the flow. Release 2.0 puts the same register in the
+RTL, divides ``ID`` into fields for the base-layer and metal revisions, and
+adds the cells that let a later fix be made in the metal layers alone.
 
 14.1 Function
 -------------
 
-Revision 2 of the block adds the read-only register ``CAPABILITY`` at index
-23, whose bits 3:0 give the lane count (3 at ``islander_eis``, 4 at
-``islander_eis_l4``), and ``ID`` reads 0x45495302. A write to either is
-accepted and changes nothing. Both values are constants in the register read
-multiplexer in front of ``ack_rdata``, so no register is added and the scan
-chains and the clock tree are unchanged. The next state of ``ack_rdata`` bits
-0 and 1 changes at both levels (``ID`` 0x01 to 0x02, ``CAPABILITY`` 3), and
-that of bit 2 at four lanes (``CAPABILITY`` 4). The other 29 bits keep their
-function.
+The read-only register ``CAPABILITY`` at index 23 gives the lane count in
+bits 3:0 and reads zero in its other bits. ``config_registers`` takes the
+count from its parameter ``LANES``, so it reads 3 at ``islander_eis`` and 4
+at ``islander_eis_l4``. ``ID`` holds the three fields below.
 
-14.2 Change as an ECO
----------------------
+=====  ====================  ===========
+bits   field                 release 2.0
+=====  ====================  ===========
+31:8   block code            0x454953
+7:4    base-layer revision   2
+3:0    metal revision        0
+=====  ====================  ===========
 
-Release 1.2 is with chip integration, so revision 2 is made on the two
-released routed databases, and nothing that met its targets is laid out
-again. The frozen RTL under ``rtl/`` and the scripts that build the released
-databases are unchanged, and ``make`` still rebuilds each release 1.2
-database. The change is held in ``eco/capability`` as patches, which make
-applies to a copy of ``rtl/`` and ``tb/`` in the ECO level's build folder
-(``1_rtl.patch`` gives ``config_registers`` the parameter ``LANES`` and the
-new read value, ``2_bench.patch`` the testbench's expected values). A hunk
-that does not apply exactly, without fuzz or offset, stops the build. The
-reference model programs registers but reads none back, so it has no patch.
+Release 2.0 therefore reads ``ID`` 0x45495320 at both levels. The block code,
+the base-layer revision and ``CAPABILITY`` are constants in the register read
+multiplexer, and the metal revision comes from the tie cells of section 14.2.
+A write to either register is accepted and changes nothing. The rest of the
+function is that of release 1.3. The values that ``ID`` read in earlier
+releases, and how software tells the two numberings apart, are given in
+:doc:`interface` section 2.
 
-The ECO stage (``eco/capability/layout.tcl``, with one settings file per
-level) follows the hold ECO stage of the released flow and has its own
-stamp, so no edit of it rebuilds the released database. It runs as follows.
+14.2 Revision cells
+-------------------
 
-* The patched copy is synthesized with the released synthesis script.
-  ``scripts/eco_cones.py`` takes the fan-in cone of each changed register
-  from that netlist, back to register outputs, which keep their names
-  between the two syntheses. Gate and net names do not match, so the whole
-  cone is copied.
-* The released routed block is read with its extraction. Fill is removed,
-  every start cell is locked in place and set dont_touch, and the cones are
-  built as new cells named with the prefix ``eco_capability_``. Each changed
-  register's data pin is moved to its new cone, and the start cells that
-  then drive nothing are removed and listed.
-* The new cells start at the mean of the cells on their nets and are
-  legalized into free sites. The changed nets lose their wires and are
-  routed incrementally.
-* The block is extracted. Hold is repaired where the change left an end
-  under the ECO hold margin of 5.4 ps (section 12.7), and setup where it
-  cost slack, only by new buffers. Fill is placed again and the database,
-  netlist, extraction, GDS and views are written.
+Each of the four metal revision bits comes from its own pair of tie cells in
+``revision_cells``, a high cell ``u_bitN_high`` (TIEHIx1_ASAP7_75t_R, pin
+``H``) and a low cell ``u_bitN_low`` (TIELOx1_ASAP7_75t_R, pin ``L``), both
+RVT, for bit N from 0 to 3. ``revision_cells`` is a wrapper around the kit's
+cells, as ``clock_gate`` is around the ICG (section 8), so the testbench, the
+gate-level simulation and the equivalence check all read the same revision.
+At metal revision 0 each bit's net is on its low cell, and the high cell
+drives nothing. The cells of bit 0 stand at the paths below, and those of
+bits 1 to 3 likewise.
 
-14.3 Size of the change
+=================  ===========================================================
+level              instance paths of bit 0
+=================  ===========================================================
+islander_eis       ``u_config_registers.u_revision_cells.u_bit0_high`` and
+                   ``u_bit0_low``
+islander_eis_l4    ``u_core.u_config_registers.u_revision_cells.u_bit0_high``
+                   and ``u_bit0_low``
+=================  ===========================================================
+
+Synthesis and layout keep all eight cells, although four of them drive
+nothing. The scan stage removes every tie cell that has no load, so it passes
+over the revision cells by name (``revision_cells`` in each level's
+``eco.tcl``) and stops unless it has kept exactly eight. The eight cells are
+placed side by side beside the register block, fixed and dont_touch.
+
+A metal-only change steps the revision by moving a bit's net from one cell
+of its pair to the other. Both cells already stand in the base layers, so the
+move is made on the lower metals only. Metal revision 1, for example, moves
+bit 0's net from ``u_bit0_low`` to ``u_bit0_high``.
+
+14.3 Spare cells
+----------------
+
+The stage ``6_spares`` adds groups of spare cells after global placement and
+chain stitching, before the timing-driven placement. The groups stand on a
+square grid over the standard-cell area, the select band included. Their
+settings are in each level's ``eco.tcl``, as below.
+
+====================  ===================  ===================================
+setting               value                meaning
+====================  ===================  ===================================
+``spare_pitch``       40 um                pitch of the grid of groups
+``spare_reach``       30 um                largest distance from a logic cell
+                                           to the nearest group centre
+``spare_area_share``  0.02 (2%)            largest share of the standard-cell
+                                           area taken by spares
+``spare_masters``     ten masters          the cells of a group, below
+``spare_tie_cell``    TIELOx1_ASAP7_75t_R  one in each group, tying every
+                                           input of the group
+``spare_prefix``      ``spare_``           name prefix of every spare cell
+====================  ===================  ===================================
+
+No point lies farther from the nearest grid point than half the diagonal of
+a 40 um square, 28.3 um, which is within the reach of 30 um.
+
+Every group holds the RVT cells below. Each cell's use in a metal fix is
+given beside it.
+
+=====================================  =====================================
+cells                                  use in a metal fix
+=====================================  =====================================
+NAND2x1, NOR2x1, INVx1, INVx2,         to rebuild or invert logic
+AOI21x1, OAI21x1, XOR2x1
+BUFx2                                  to split a load or drive a long wire
+HB1xp67                                to add hold delay where a hold miss
+                                       is found after tape-out
+DFFHQNx1                               to add a register
+=====================================  =====================================
+
+Every input of a group is tied low by the group's TIELOx1, and every output
+is left open. The gates, the buffer and the delay cell are dont_touch and
+fixed in place. The flop is fixed in place but not dont_touch, because a
+dont_touch flop stops the clock tree builder. Its clock pin and D are tied,
+and it is on no scan chain and on no clock net.
+
+The spares must reach every logic cell within 30 um of a group centre and
+take at most 2% of the standard-cell area. ``make spare-cells`` measures both
+and lists the place of each group. The figures of both levels are given in
+the release run's record (``runs/release_2_0.rst``).
+
+A fix that needs a register uses a spare flop. Its clock pin is disconnected
+from its tie and joined to the leaf clock net of a nearby register of the same
+clock domain (the output of the clock gate that clocks the registers around
+it), so the new register is gated with them. Its D is joined to the new
+logic, and its setup and hold are then timed with the clock tree as built.
+The flop has no scan and no reset, so a fix must need neither, or must take
+a reset through its D logic. The cost is test coverage, since a spare flop is
+on no scan chain and scan test does not cover it.
+
+14.4 Metal-only changes
 -----------------------
 
-The cells added and removed by the stage, and the slack of the changed
-endpoints at the flow's extraction, are given below (``make ... ECO=capability``,
-report ``12_capability_cells.txt``). Neither level needed a repair buffer.
+A metal-only change is made by the stage ``flow/metal_eco.tcl`` of the flow
+library. The stage starts from a level's routed DEF in a session of its own
+and clears dont_touch only on the cells that it rewires. It only rewires,
+and every cell and fill cell keeps its place, so the base layers do not
+change. The changed nets are routed with the wires of every other net held
+as special wires. The stage then writes a database, the GDS and the views.
 
-==========================  =====================  =====================
-item                        islander_eis           islander_eis_l4
-==========================  =====================  =====================
-changed registers           ack_rdata[1:0]         ack_rdata[2:0]
-cells added (the cones)     78                     84
-start cells removed         32                     45
-repair cells added          0                      0
-least setup slack, SS       244.9 ps (was 283.7)   159.8 ps (was 240.7)
-least hold slack            52.4 ps (was 60.1)     49.3 ps (was 44.0)
-==========================  =====================  =====================
-
-The removed cells are the gates of the old read multiplexer that fed only
-the changed bits and the inverters of ``roll_current`` bits 0 and 1 (bits 0
-to 2 at four lanes) that fed only those gates. Hold buffers on the changed
-data pins would have been removed with them, and there were none.
-
-14.4 Sign-off levels
---------------------
-
-Each ECO level has its own sign-off configuration with the released level's
-locked limits: ``signoff/islander_eis_capability.toml`` and
-``signoff/islander_eis_l4_capability.toml``. The top module, GDS and LEF cell
-keep the released names. The configuration names the patched copy's design
-description and its synthesized netlist, so that the equivalence check proves
-the changed layout against the patched RTL. Its ``[frozen]`` table starts
-from the released routed DEF and keeps the ports, pin shapes, pin order,
-outline, clock tree and placement. Its exceptions are exactly the removed
-start cells, by name, and its goals are no start cell moved, the removed
-cells as listed, and at most twice the cone cells added. The clock arrival
-of every sink must lie within 1 ps of the released block's at SS and FF
-(``make clock-compare``), since the SoC balances to the released insertion.
-The four-lane ECO level is judged at each rail's worst phase of the SoC grid
-(section 13 and ``runs/ir_2_l4_phase.rst``).
+The trial of the stage is metal revision 1 on the base, which reads ``ID``
+0x45495321. Its record is ``runs/metal_1_trial.rst``. It is built only by
+``make metal-trial`` and is not a level of the design.

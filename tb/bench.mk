@@ -13,8 +13,11 @@ BENCH_DEFINES := $(call bench_json,["bench"].get("defines") or [])
 BENCH_DATA    := $(call bench_json,["bench"]["data"])
 
 BENCH_TB      := $(call bench_json,["bench"]["files"])
+
+# The revision bits' tie cells have no model under tb/cells, so theirs is written from Liberty.
+BENCH_TIE_CELLS := $(BENCH_DIR)/tie_cells.v
 BENCH_CELLS  := tb/cells/ICGx2_ASAP7_75t_SL.sv tb/cells/fakeram_256x64.sv \
-                tb/cells/fakeram7_64x21.sv
+                tb/cells/fakeram7_64x21.sv $(BENCH_TIE_CELLS)
 BENCH_FILES  := $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)
 BENCH_CASES  := $(foreach folder,$(BENCH_DATA),$(wildcard $(folder)/*/*.hex))
 
@@ -23,6 +26,17 @@ BENCH_RUNS   := workload angles shutter frame stress,seed=1 abort clk_reset ring
                 ring_handshake registers history warm
 
 .PHONY: bench bench-open bench-four-state cases cases-check cases-check-fault
+
+$(BENCH_TIE_CELLS): $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SIMPLE_,$(lib)),$(lib)))
+	@mkdir -p $(dir $@)
+	@yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) select TIE*; \
+	  write_verilog -noattr -selected $@.new" > $(BENCH_DIR)/tie_cells.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/tie_cells.log; exit 1; }
+	@grep -q "^module TIEHI" $@.new && grep -q "^module TIELO" $@.new
+	@mv $@.new $@
+
+# The four-state reset runs compile the bench's cells too
+reset-four-state reset-four-state-fault: $(BENCH_TIE_CELLS)
 
 $(BENCH_DIR)/build/$(BENCH_TOP): $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/build
@@ -57,7 +71,7 @@ bench: $(BENCH_DIR)/build/$(BENCH_TOP) $(BENCH_CASES)
 bench-open: $(BENCH_DIR)/open/$(BENCH_TOP) $(BENCH_CASES)
 	$(call bench_all,$(BENCH_DIR)/open/$(BENCH_TOP),open_)
 
-bench-four-state: $(BENCH_CASES)
+bench-four-state: $(BENCH_TIE_CELLS) $(BENCH_CASES)
 	@mkdir -p $(BENCH_DIR)
 	$(call bench_all,$(call sim_four_state,$(BENCH_TOP),1,$(BENCH_FILES),,$(BENCH_DEFINES)),four_state_)
 
@@ -111,3 +125,41 @@ cases-check-fault:
 	@grep "^MISS  case warm0" $(BENCH_DIR)/faults/cases.log
 	@grep "^MISS  case more/mid_columns" $(BENCH_DIR)/faults/cases.log
 	@echo "cases-check-fault: the changed cases are caught"
+
+# ---------------------------------------------------------------- conditions reached
+# Each prefetch case whose run asserts that it reached its condition takes another case's data
+# in a copy of the level's cases, so its pass is still checked in full but misses the condition.
+# The bench must then fail on those assertions alone. The lock wait is judged at four lanes only.
+REACH_DIR   := $(BENCH_DIR)/reach
+REACH_CASES := more/slot_return more/window_row128 $(if $(filter islander_eis_l4,$(DESIGN)),more/lock_held)
+REACH_RUNS  := angles stress,seed=1
+
+.PHONY: bench-reach-fault
+
+bench-reach-fault: $(BENCH_DIR)/build/$(BENCH_TOP) $(BENCH_CASES)
+	@rm -rf $(REACH_DIR)
+	@mkdir -p $(REACH_DIR)/cases
+	@for folder in $(CASES_DIR)/*/; do cp -r $$folder $(REACH_DIR)/cases/; done
+	@for name in $(REACH_CASES); do \
+	  other=$$(echo $$name | sed -f tests/cases/reach_other_data.sed); \
+	  rm -rf $(REACH_DIR)/cases/$$name; \
+	  cp -r $(CASES_DIR)/$$other $(REACH_DIR)/cases/$$name; \
+	  if diff -rq $(CASES_DIR)/$$name $(REACH_DIR)/cases/$$name > /dev/null; then \
+	    echo "bench-reach-fault: $$name kept its own data"; exit 1; fi; \
+	  echo "bench-reach-fault: $$name runs on the data of $$other"; \
+	done
+	@for run in $(REACH_RUNS); do \
+	  args="+test=$$(echo $$run | sed 's/,/ +/g')"; \
+	  $(BENCH_DIR)/build/$(BENCH_TOP) $$args +cases=$(REACH_DIR)/cases +period_ns=$(BENCH_PERIOD) \
+	    > $(REACH_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -v "^- " $(REACH_DIR)/$$run.log | tail -n 1); \
+	  echo "bench-reach-fault: $$run ends with $$last"; \
+	  [ "$$last" = "BENCH FAIL" ] || exit 1; \
+	done
+	@for name in $(REACH_CASES); do \
+	  grep -h "^ERROR .* $$name: not reached" $(REACH_DIR)/*.log \
+	    || { echo "bench-reach-fault: $$name did not fail on its condition"; exit 1; }; \
+	done
+	@if grep -h "^ERROR" $(REACH_DIR)/*.log | grep -v ": not reached"; then \
+	  echo "bench-reach-fault: the runs failed for another reason too"; exit 1; fi
+	@echo "bench-reach-fault: every reach case that misses its condition is caught"

@@ -332,12 +332,15 @@ module islander_eis_tb;
     ring_rst_n = level;
   endtask
 
-  function automatic string case_file(input string name, input string file);
+  // +cases=FOLDER reads the cases from a copy, as the reach fault target does
 `ifdef ISLANDER_EIS_L4
-    return $sformatf("tests/cases/l4/%s/%s", name, file);
+  string case_root = "tests/cases/l4";
 `else
-    return $sformatf("tests/cases/%s/%s", name, file);
+  string case_root = "tests/cases";
 `endif
+
+  function automatic string case_file(input string name, input string file);
+    return $sformatf("%s/%s/%s", case_root, name, file);
   endfunction
 
   // -------------------------------------------------------------------------
@@ -411,6 +414,12 @@ module islander_eis_tb;
   string       case_name = "";
   realtime     start_time = 0;
 
+  // Source tiles of the pass in allocation order, with the count read while writes were held
+  int          tile_read_x [$];
+  int          tile_read_y [$];
+  int          held_tiles = 0;
+  bit          held_stopped = 1'b0;
+
   function automatic logic [31:0] case_register(input int index);
     for (int n = 1; n <= int'(case_regs[0]); n++)
       if (int'(case_regs[n][39:32]) == index) return case_regs[n][31:0];
@@ -420,6 +429,8 @@ module islander_eis_tb;
   // Loads a case's files and expectations
   function automatic void load_case(input string name);
     case_name = name;
+    tile_read_x.delete();
+    tile_read_y.delete();
     case_regs[0] = '0;
     case_info[0] = '0;
     $readmemh(case_file(name, "regs.hex"), case_regs);
@@ -429,6 +440,19 @@ module islander_eis_tb;
     u_write_checker.expect_bursts(case_file(name, "bursts.hex"));
     u_imu.load(case_file(name, "imu.hex"));
   endfunction
+
+  // A tile's rows are read together, row 0 first, and tiles in the order of
+  // their allocation, so each read of a row 0 is one allocation.
+  always @(posedge clk) begin
+    if (rd_axi_arvalid === 1'b1 && rd_axi_arready === 1'b1 && case_name != "") begin
+      automatic longint offset = longint'(rd_axi_araddr) - longint'(case_register(SRC_BASE));
+      automatic longint pitch = longint'(case_register(SRC_PITCH));
+      if (offset >= 0 && pitch > 0 && (offset / pitch) % 8 == 0) begin
+        tile_read_x.push_back(int'((offset % pitch) / 16));
+        tile_read_y.push_back(int'(offset / pitch / 8));
+      end
+    end
+  end
 
   // Expectations of the loaded case again, for a second pass on it
   function automatic void expect_case_again();
@@ -692,8 +716,10 @@ module islander_eis_tb;
 
   task automatic run_angles();
     string names [] = '{"rot000", "rot090", "rot180", "rot270", "rot_odd", "rot_wrap",
-                        "rot_scale", "dr10_000", "dr10_090", "first_tile", "more/slot_return"};
+                        "rot_scale", "dr10_000", "dr10_090", "first_tile"};
     foreach (names[i]) run_pass(names[i]);
+    run_pass("more/slot_return");
+    expect_tile_again();
   endtask
 
   // -------------------------------------------------------------------------
@@ -842,9 +868,20 @@ module islander_eis_tb;
     u_memory.w_stall = 75;
     u_memory.read_latency = 16;
     pass_after_held_writes("more/window_row128");
+    expect_window_stop(128);
     pass_after_held_writes("more/lock_held");
+
+    // At three lanes this pass outlasts the window, which stops the prefetcher
+    // before the slots of (4, 8) and (5, 8) come round, so the lock wait is a
+    // four-lane case.
+    if (LANES >= 4)
+      expect_lock_wait();
+    else
+      $display("%0d ns %s: more/lock_held stopped after %0d of %0d tiles, lock wait judged at four lanes",
+               $time, test, held_tiles, tile_read_x.size());
   endtask
 
+  // Holds the writes until the reads stop, then lets them go on
   task automatic pass_after_held_writes(input string name);
     logic [31:0] status;
     int seen = -1;
@@ -858,10 +895,132 @@ module islander_eis_tb;
       clocks(1000);
       waited += 1000;
     end
+    held_stopped = u_read_checker.reads == seen;
+    held_tiles = tile_read_x.size();
     u_memory.hold_w = 1'b0;
     wait_idle(status);
     check_pass(status);
   endtask
+
+  // -------------------------------------------------------------------------
+  // Conditions that the prefetch cases must reach, seen in the read order
+  // -------------------------------------------------------------------------
+
+  function automatic int tile_slot(input int x, input int y);
+    return (y % 2) * 128 + (x % 2) * 64 + ((y / 2) % 8) * 8 + (x / 2) % 8;
+  endfunction
+
+  function automatic int tile_quadrant(input int x, input int y);
+    return (y % 2) * 2 + x % 2;
+  endfunction
+
+  function automatic string tile_text(input int index);
+    return $sformatf("(%0d, %0d)", tile_read_x[index], tile_read_y[index]);
+  endfunction
+
+  // Index of the last tile before index that holds the same slot, or -1
+  function automatic int slot_holder(input int index);
+    for (int earlier = index - 1; earlier >= 0; earlier--)
+      if (tile_slot(tile_read_x[earlier], tile_read_y[earlier])
+          == tile_slot(tile_read_x[index], tile_read_y[index]))
+        return earlier;
+    return -1;
+  endfunction
+
+  // A tile is read again while the newest allocation of its quadrant is the
+  // tile that took its slot, and the one before that is the tile itself.
+  function automatic void expect_tile_again();
+    int recent [4][$];
+    for (int index = 0; index < tile_read_x.size(); index++) begin
+      int quadrant = tile_quadrant(tile_read_x[index], tile_read_y[index]);
+      int count = recent[quadrant].size();
+      if (count >= 2) begin
+        int newest = recent[quadrant][count - 1];
+        int older = recent[quadrant][count - 2];
+        if (tile_read_x[older] == tile_read_x[index] && tile_read_y[older] == tile_read_y[index]
+            && slot_holder(index) == newest) begin
+          $display("%0d ns %s: %s: %s read again after %s took its slot", $time, test, case_name,
+                   tile_text(index), tile_text(newest));
+          return;
+        end
+      end
+      recent[quadrant].push_back(index);
+    end
+    fail($sformatf("%s: not reached, no tile of %0d read again right after the tile that took its slot",
+                   case_name, tile_read_x.size()));
+  endfunction
+
+  // Groups of the first strip, past whose end the prefetcher does not run
+  // before the lanes, and the strips of the pass
+  function automatic int strip_groups();
+    return ((int'(case_register(DST_SIZE) & 32'h1FFF) + 31) / 32) * 32 * ROW_GROUPS;
+  endfunction
+
+  function automatic int pass_strips();
+    return (int'((case_register(DST_SIZE) >> 16) & 32'h1FFF) + 31) / 32;
+  endfunction
+
+  // With writes held the lanes stop at the first group of the third output
+  // tile, for want of a buffer.
+  localparam int HELD_LANE_GROUPS = 2 * 32 * ROW_GROUPS;
+  localparam int PREFETCH_WINDOW  = 1024;
+
+  function automatic bit held_reads_stopped();
+    if (!held_stopped) begin
+      fail($sformatf("%s: not reached, reads went on for 40000 cycles of held writes", case_name));
+      return 1'b0;
+    end
+    if (held_tiles == 0 || held_tiles >= int'(case_info[4]) || held_tiles >= tile_read_x.size()) begin
+      fail($sformatf("%s: not reached, %0d of %0d tiles read while writes were held", case_name,
+                     held_tiles, tile_read_x.size()));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Held writes stop the prefetcher at its window, and the strip crosses source
+  // row at_row only after they go on.
+  function automatic void expect_window_stop(input int at_row);
+    bit start_side;
+    int crossing = -1;
+    if (!held_reads_stopped()) return;
+    if (strip_groups() <= HELD_LANE_GROUPS + PREFETCH_WINDOW) begin
+      fail($sformatf("%s: not reached, the window holds all %0d groups of the strip", case_name,
+                     strip_groups()));
+      return;
+    end
+    start_side = 8 * tile_read_y[0] >= at_row;
+    for (int index = 0; index < tile_read_x.size() && crossing < 0; index++)
+      if ((8 * tile_read_y[index] >= at_row) != start_side) crossing = index;
+    if (crossing < 0 || crossing < held_tiles) begin
+      fail($sformatf("%s: not reached, row %0d crossed at tile %0d, %0d tiles read while writes were held",
+                     case_name, at_row, crossing, held_tiles));
+      return;
+    end
+    $display("%0d ns %s: %s: reads stopped after %0d tiles, row %0d crossed at %s", $time, test,
+             case_name, held_tiles, at_row, tile_text(crossing));
+  endfunction
+
+  // Held writes stop the prefetcher on a locked slot. The pass is one strip
+  // whose every group the window holds, so only a lock can stop the reads, and
+  // the next tile read takes the slot of a tile read before.
+  function automatic void expect_lock_wait();
+    int holder;
+    if (!held_reads_stopped()) return;
+    if (pass_strips() != 1 || strip_groups() > HELD_LANE_GROUPS + PREFETCH_WINDOW) begin
+      fail($sformatf("%s: not reached, %0d strips of %0d groups, the window reaches group %0d",
+                     case_name, pass_strips(), strip_groups(), HELD_LANE_GROUPS + PREFETCH_WINDOW));
+      return;
+    end
+    holder = slot_holder(held_tiles);
+    if (holder < 0) begin
+      fail($sformatf("%s: not reached, %s read next after the writes went on took a free slot",
+                     case_name, tile_text(held_tiles)));
+      return;
+    end
+    $display("%0d ns %s: %s: reads stopped after %0d tiles, %s waited on the slot of %s", $time,
+             test, case_name, held_tiles, tile_text(held_tiles), tile_text(holder));
+  endfunction
 
   // -------------------------------------------------------------------------
   // abort: DR-4 abort mid-burst, abort and restart, DR-3 new frames
@@ -1630,6 +1789,7 @@ module islander_eis_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
     void'($urandom(seed));
     forget_registers();
 

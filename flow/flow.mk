@@ -83,7 +83,8 @@ $(eval $(call stage,3_pdn,flow/pdn.tcl,$(FLOW_DIR)/3_pdn.odb,2_floorplan,$(FLOW_
 $(eval $(call stage,4_scan,flow/scan_swap.tcl,$(FLOW_DIR)/4_scan.odb,3_pdn,$(FLOW_DIR)/3_pdn.odb))
 $(eval $(call stage,5_global_place,flow/global_place.tcl,$(FLOW_DIR)/5_global_place.odb,4_scan,$(FLOW_DIR)/4_scan.odb))
 $(eval $(call stage,6_scan_stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/6_scan_stitch.odb,5_global_place,$(FLOW_DIR)/5_global_place.odb))
-$(eval $(call stage,7_place,flow/place.tcl,$(FLOW_DIR)/7_place.odb,6_scan_stitch,$(FLOW_DIR)/6_scan_stitch.odb))
+$(eval $(call stage,6_spares,flow/spares.tcl,$(FLOW_DIR)/6_spares.odb,6_scan_stitch,$(FLOW_DIR)/6_scan_stitch.odb))
+$(eval $(call stage,7_place,flow/place.tcl,$(FLOW_DIR)/7_place.odb,6_spares,$(FLOW_DIR)/6_spares.odb))
 $(eval $(call stage,7_netlist,flow/netlist.tcl,$(FLOW_DIR)/7_place_equiv.v,7_place,$(FLOW_DIR)/7_place.odb))
 
 # ---------------------------------------------------------------- clock tree, routing and repair
@@ -323,7 +324,9 @@ SIGNOFF_SCRIPTS ?= clock-report clock-report-fault check-floorplan check-floorpl
                    soc-feed-points-check soc-feed-points-fault hold-branches hold-branches-fault \
                    clock-document clock-document-fault abstract-check abstract-check-fault pictures \
                    hold-census hold-census-fault power-classes power-classes-fault gds-fault select-paths \
-                   cases-check cases-check-fault setup-paths-fault
+                   cases-check cases-check-fault setup-paths-fault pin-compare pin-compare-fault \
+                   spare-cells spare-cells-fault revision-cells revision-cells-fault \
+                   front-gate front-gate-fault bench-reach-fault
 SIGNOFF_LAYOUT  := OWN_DEF=$(FINAL_DEF) OWN_NETLIST=$(FLOW_DIR)/$(FINAL_STAGE).v OWN_SPEF=$(FLOW_DIR)/$(FINAL_STAGE).spef \
                    CLOCK_HOLD_FRAGMENT=$(BUILD)/handoff/hold_branches.rst
 

@@ -2,7 +2,7 @@
 # place.tcl : timing-driven global and detailed placement
 # ---------------------------------------------------------------------------
 
-set stage_input 6_scan_stitch
+set stage_input 6_spares
 source flow/setup.tcl
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed

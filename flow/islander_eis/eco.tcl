@@ -12,8 +12,9 @@ set eco_hold_margin    5.4
 set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ---------------------------------------------------------------- spare cells
-# Groups on a square grid over the standard-cell area after global placement. A pitch of 40 um
-# leaves no point of a free grid cell farther than 28.3 um from its group.
+# Groups stand on a grid spread evenly over the core, at most spare_pitch apart, and further groups
+# fill in where the macros push grid groups aside. No row site then lies farther from a group than
+# half a grid cell's diagonal, 24.5 um at 40 um, against the reach of 30 um.
 set spare_prefix       spare_
 set spare_pitch        40
 set spare_reach        30

@@ -173,12 +173,59 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-place_pin -pin_name clk -layer $pin_layer_across -location [list $die_x0 [expr {($die_y0 + $die_y1) / 2}]] \
-  -force_to_die_boundary
-set_io_pin_constraint -pin_names $read_port  -region top:[format %.3f $die_x0]-[format %.3f $die_mid_x]
-set_io_pin_constraint -pin_names $write_port -region top:[format %.3f $die_mid_x]-[format %.3f $die_x1]
-set_io_pin_constraint -pin_names $west_pins  -region left:*
-place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_down
+# A block whose pins are fixed by an earlier release takes every signal pin's layer and shape from
+# that release's abstract, so that the SoC's wiring to the block stays as it is.
+if {[info exists pin_reference]} {
+  set lef [open $pin_reference]
+  set pin ""
+  set placed 0
+  while {[gets $lef line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set pin [lindex $words 1]
+        set layer ""
+      }
+      USE {
+        if {[lindex $words 1] in {POWER GROUND}} {
+          set pin ""
+        }
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin eq ""} continue
+        lassign [lrange $words 1 4] x0 y0 x1 y1
+        if {[$block findBTerm $pin] eq "NULL"} {
+          error "floorplan: $pin of $pin_reference is not a port of the design"
+        }
+        place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+          -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+        set pin ""
+      }
+    }
+  }
+  close $lef
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$placed != $signal_ports} {
+    error "floorplan: $placed pins placed from $pin_reference, the design has $signal_ports signal ports"
+  }
+  puts "floorplan: $placed pins placed as in $pin_reference"
+} else {
+  place_pin -pin_name clk -layer $pin_layer_across -location [list $die_x0 [expr {($die_y0 + $die_y1) / 2}]] \
+    -force_to_die_boundary
+  set_io_pin_constraint -pin_names $read_port  -region top:[format %.3f $die_x0]-[format %.3f $die_mid_x]
+  set_io_pin_constraint -pin_names $write_port -region top:[format %.3f $die_mid_x]-[format %.3f $die_x1]
+  set_io_pin_constraint -pin_names $west_pins  -region left:*
+  place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_down
+}
 
 # ---------------------------------------------------------------- taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -65,7 +65,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
-FLOW_SCRIPTS := flow/setup.tcl $(FLOW_CONFIG)
+# The abstract whose pins the floorplan keeps, where the level's settings name one, counts as a
+# script of every stage.
+PIN_REFERENCE := $(subst ",,$(shell sed -n 's/^set pin_reference *//p' $(FLOW_CONFIG)))
+FLOW_SCRIPTS  := flow/setup.tcl $(FLOW_CONFIG) $(PIN_REFERENCE)
 
 $(FLOW_DIR)/synth.sha256: FORCE
 	$(call stamp,synth,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC),$(SLOW_LIBS) $(MACRO_SLOW_LIBS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(UNITS) $(THREADS))

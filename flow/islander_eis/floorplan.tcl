@@ -6,6 +6,9 @@
 set core_utilization   0.52
 set core_aspect        1.5
 set core_margin        2.16
+# Outline of release 1.3 (255.15 x 171.45 um), which the SoC's slot keeps
+set core_rows          619
+set core_sites         4645
 set row_height         0.27
 set site_width         0.054
 set tap_cell           TAPCELL_ASAP7_75t_R
@@ -19,6 +22,10 @@ set bank_channel       12.0
 set strip_gap          8.0
 set tag_spacing        8.0
 set channel_density    30
+
+# ---------------------------------------------------------------- pins
+# Pins, layers and order of release 1.3
+set pin_reference      views/release_1_3/islander_eis.lef
 
 # ---------------------------------------------------------------- power grid
 set rail_width         0.018

@@ -22,6 +22,10 @@ set strip_gap          8.0
 set tag_spacing        8.0
 set channel_density    30
 
+# ---------------------------------------------------------------- pins
+# Pins, layers and order of release 1.3
+set pin_reference      views/release_1_3/islander_eis_l4.lef
+
 # ---------------------------------------------------------------- power grid
 set rail_width         0.018
 set strap_m5_width     0.12

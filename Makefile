@@ -34,7 +34,7 @@ SOURCE_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD
 all: place
 
 help:
-	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes select-paths setup-paths gds-fault cases-check ci signoff own-checks own-faults (DESIGN=islander_eis or islander_eis_l4)"
+	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes select-paths setup-paths gds-fault cases-check pin-compare spare-cells revision-cells front-gate metal-trial ci signoff own-checks own-faults (DESIGN=islander_eis or islander_eis_l4)"
 
 -include $(wildcard tools/*.mk)
 -include flow/flow.mk
@@ -63,13 +63,16 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 # The base level runs the models, the lock and its own checks; the derivative then runs its
-# bench, coverage, mutants and flow through placement.
-.PHONY: ci signoff-ci ci-derivatives
+# bench, coverage, mutants and flow through placement. Each level also runs the front gate bench
+# and the fault cases of the gate and of the bench's reach assertions.
+.PHONY: ci signoff-ci ci-derivatives ci-benches
 ifeq ($(DESIGN),islander_eis)
-ci: model-test signoff-ci flow-ci ci-derivatives
+ci: model-test signoff-ci ci-benches flow-ci ci-derivatives
 else
-ci: signoff-ci flow-ci
+ci: signoff-ci ci-benches flow-ci
 endif
+
+ci-benches: front-gate front-gate-fault bench-reach-fault
 
 ci-derivatives:
 	$(MAKE) --no-print-directory ci DESIGN=islander_eis_l4 CI_CHECKS=design,bench,coverage,mutants

@@ -129,10 +129,16 @@ cases-check-fault:
 # ---------------------------------------------------------------- conditions reached
 # Each prefetch case whose run asserts that it reached its condition takes another case's data
 # in a copy of the level's cases, so its pass is still checked in full but misses the condition.
-# The bench must then fail on those assertions alone. The lock wait is judged at four lanes only.
+# The bench must then fail on those assertions alone.
 REACH_DIR   := $(BENCH_DIR)/reach
-REACH_CASES := more/slot_return more/window_row128 $(if $(filter islander_eis_l4,$(DESIGN)),more/lock_held)
+REACH_CASES := more/slot_return more/window_row128 more/lock_held
 REACH_RUNS  := angles stress,seed=1
+
+# The lock wait is judged at four lanes only, so at three lanes lock_held asserts just that the
+# reads stopped short of the pass. It takes rot090's data there, whose every tile is read while
+# writes are held.
+REACH_OTHER := $(if $(filter islander_eis_l4,$(DESIGN)),,-e 's|^more/lock_held$$|rot090|' -e t) \
+               -f tests/cases/reach_other_data.sed
 
 .PHONY: bench-reach-fault
 
@@ -141,7 +147,7 @@ bench-reach-fault: $(BENCH_DIR)/build/$(BENCH_TOP) $(BENCH_CASES)
 	@mkdir -p $(REACH_DIR)/cases
 	@for folder in $(CASES_DIR)/*/; do cp -r $$folder $(REACH_DIR)/cases/; done
 	@for name in $(REACH_CASES); do \
-	  other=$$(echo $$name | sed -f tests/cases/reach_other_data.sed); \
+	  other=$$(echo $$name | sed $(REACH_OTHER)); \
 	  rm -rf $(REACH_DIR)/cases/$$name; \
 	  cp -r $(CASES_DIR)/$$other $(REACH_DIR)/cases/$$name; \
 	  if diff -rq $(CASES_DIR)/$$name $(REACH_DIR)/cases/$$name > /dev/null; then \

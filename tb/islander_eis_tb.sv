@@ -419,6 +419,7 @@ module islander_eis_tb;
   int          tile_read_y [$];
   int          held_tiles = 0;
   bit          held_stopped = 1'b0;
+  bit          held_reached = 1'b0;
 
   function automatic logic [31:0] case_register(input int index);
     for (int n = 1; n <= int'(case_regs[0]); n++)
@@ -876,12 +877,14 @@ module islander_eis_tb;
     // four-lane case.
     if (LANES >= 4)
       expect_lock_wait();
-    else
+    else if (held_reached)
       $display("%0d ns %s: more/lock_held stopped after %0d of %0d tiles, lock wait judged at four lanes",
                $time, test, held_tiles, tile_read_x.size());
   endtask
 
-  // Holds the writes until the reads stop, then lets them go on
+  // Holds the writes until the reads stop, then lets them go on. The stop is
+  // asserted here for every caller, because the three-lane lock_held pass judges
+  // nothing after it.
   task automatic pass_after_held_writes(input string name);
     logic [31:0] status;
     int seen = -1;
@@ -900,6 +903,7 @@ module islander_eis_tb;
     u_memory.hold_w = 1'b0;
     wait_idle(status);
     check_pass(status);
+    held_reached = held_reads_stopped();
   endtask
 
   // -------------------------------------------------------------------------
@@ -983,7 +987,7 @@ module islander_eis_tb;
   function automatic void expect_window_stop(input int at_row);
     bit start_side;
     int crossing = -1;
-    if (!held_reads_stopped()) return;
+    if (!held_reached) return;
     if (strip_groups() <= HELD_LANE_GROUPS + PREFETCH_WINDOW) begin
       fail($sformatf("%s: not reached, the window holds all %0d groups of the strip", case_name,
                      strip_groups()));
@@ -1006,7 +1010,7 @@ module islander_eis_tb;
   // the next tile read takes the slot of a tile read before.
   function automatic void expect_lock_wait();
     int holder;
-    if (!held_reads_stopped()) return;
+    if (!held_reached) return;
     if (pass_strips() != 1 || strip_groups() > HELD_LANE_GROUPS + PREFETCH_WINDOW) begin
       fail($sformatf("%s: not reached, %0d strips of %0d groups, the window reaches group %0d",
                      case_name, pass_strips(), strip_groups(), HELD_LANE_GROUPS + PREFETCH_WINDOW));

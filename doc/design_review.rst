@@ -30,7 +30,10 @@ requirements, the plan, its limits and the released project, and the five
 faults found (DV-1 to DV-5) were each checked against the frozen RTL built at
 four lanes. Release 1.2 was read once more before release 1.3, which gave
 R7-1 to R7-4, and the review of the capability ECO's plan (specification
-section 14) gave CAP-1 to CAP-7. Each finding below gives its failing case, its severity, the fix now in
+section 14 at commit ``b2aafc2``) gave CAP-1 to CAP-7. Release 1.3 was read
+before the base-layer respin of release 2.0, which gave R8-1 to R8-5, and the
+review of the respin's plan (specification section 14) gave RS-1 to RS-5.
+Each finding below gives its failing case, its severity, the fix now in
 the specification or the reason for none, and the bench run, model or layout
 run that covers it. Run names are the testbench's plusargs.
 
@@ -449,7 +452,7 @@ The findings and their cover are listed below.
      - serious
      - ``CAPABILITY`` at index 23 (the lane count) and ``ID`` 0x45495302
        (revision 2), made by the capability ECO at both levels
-       (specification section 14, interface section 2).
+       (specification section 14 at commit ``b2aafc2``, interface section 2).
      - The patched bench's ``test=registers``, ``test=clk_reset`` and
        ``test=ring_handshake`` read ``ID`` and ``CAPABILITY`` with each
        level's lane count, on the RTL and in the command's gate simulation
@@ -482,10 +485,10 @@ The findings and their cover are listed below.
      - The flow keeps one settings file per level, where the requirements
        describe setup, floorplan, clock and ECO files per block.
      - minor
-     - Open. Moving the settings changes the scripts that build the released
-       databases, whose stamps hash them, so it waits for the next change of
-       those scripts (CAP-5).
-     - None yet.
+     - Closed in release 2.0 as R8-3. Moving the settings changed the
+       scripts that build the released databases, whose stamps hash them, so
+       it waited for the respin (CAP-5).
+     - See R8-3.
    * - CAP-1
      - The ECO removes the gates that fed only the changed ``ack_rdata``
        bits, and any hold buffers on their data pins. The frozen placement
@@ -549,3 +552,98 @@ The findings and their cover are listed below.
      - The tests for the four-lane survivors are new cases and checks within
        the existing twelve runs (R7-2).
      - Check ``design`` at every level.
+   * - R8-1
+     - Release 1.3 holds no spare cell and no revision that metal alone can
+       change, so any fix after tape-out needs new base layers, and a metal
+       fix could not be told apart by software.
+     - serious
+     - Spare cell groups and four revision tie-cell pairs at both levels,
+       and a metal-only ECO stage in the flow library (specification
+       section 14).
+     - ``make spare-cells`` and ``revision-cells`` at both levels in the
+       release runs (``runs/release_2_0.rst``); the trial of metal revision
+       1 on the base, judged with ``[frozen]`` from the routed DEF
+       (``runs/metal_1_trial.rst``).
+   * - R8-2
+     - The capability change lives only as a patch and a layout stage. At a
+       new base layer it belongs in the RTL.
+     - moderate
+     - ``CAPABILITY`` and the ``ID`` fields in ``rtl/``. The patch and the
+       ECO levels have left main, and release 1.3 builds from its commit
+       (``doc/releases.rst``).
+     - ``test=registers``, ``test=clk_reset`` and ``test=ring_handshake`` on
+       the RTL and the routed netlist, and ``equiv`` and ``rtl`` of the
+       routed netlist, at both levels in the release runs.
+   * - R8-3
+     - The flow keeps one settings file per level (R7-4).
+     - moderate
+     - Each level has ``setup.tcl``, ``floorplan.tcl``, ``clock.tcl`` and
+       ``eco.tcl`` under ``flow/LEVEL``, settings by stage. The stage scripts
+       in ``flow/`` are the library.
+     - Both levels built by make from those files in the release runs.
+   * - R8-4
+     - Mutant 25 (the front clock gate's enable stuck at 1) stands with a
+       reason that no test checks. No port shows the gate.
+     - moderate
+     - The row stays, studied at the ports. The front gate bench, which may
+       look inside the design, checks that the gate passes no edge with no
+       frame in flight and every edge during a frame (``doc/verification.rst``
+       section 5.3).
+     - ``make front-gate`` and ``front-gate-fault`` at both levels, in CI
+       and in the release runs.
+   * - R8-5
+     - ``more/slot_return``, ``more/lock_held`` and ``more/window_row128``
+       rest on the pipeline's timing of prefetch events, and the held-writes
+       loop does not assert that it reaches its condition, so a change of
+       timing could make them pass without testing anything.
+     - moderate
+     - Each run asserts at the AXI ports that its case reached its condition,
+       and the loop that the reads stopped (``doc/verification.rst`` section
+       5.4). ``lock_held``'s lock wait is a four-lane condition.
+     - ``test=angles`` and ``test=stress`` at both levels; ``make
+       bench-reach-fault``, in which each assertion fails once on another
+       case's data; the mutants check at four lanes.
+   * - RS-1
+     - At revision 0 every bit's net sits on the low tie cell, and the scan
+       stage destroys every tie cell without a load, so the four high cells
+       would vanish and a metal change would have no cell to move a bit to.
+     - serious
+     - The scan stage passes over the revision cells by name and stops unless
+       it keeps eight (``flow/scan_swap.tcl``).
+     - ``make revision-cells`` and ``revision-cells-fault`` at both levels in
+       the release runs.
+   * - RS-2
+     - A check within the twelve runs that the front gate's clock stops when
+       idle can neither be written nor catch mutant 25: the bench may not
+       reach inside, mutants run without assertions, and no port shows the
+       gate.
+     - serious
+     - Mutant 25 keeps its row. A project bench that may look inside checks
+       the gate, with the enable stuck open as a fault case (R8-4).
+     - ``make front-gate`` and ``front-gate-fault``.
+   * - RS-3
+     - A trial configuration in ``signoff/`` would be a level that ``make
+       signoff`` must build and sign off, and its release run would fail.
+     - moderate
+     - The trial's configuration and patch stand in ``eco/metal_trial/``,
+       ``make signoff`` does not build it, and its record lists the checks
+       run and those left out.
+     - ``make metal-trial`` (``runs/metal_1_trial.rst``).
+   * - RS-4
+     - Held wires can be made only in a session from the DEF, the frozen
+       start must be a DEF, and dont_touch on the spare and revision cells
+       stops every connect and disconnect of their pins.
+     - moderate
+     - The metal-only stage starts from the routed DEF in a session of its
+       own and clears dont_touch only on the cells that it rewires. The
+       trial's frozen start is that DEF.
+     - The trial's ``frozen`` check (``runs/metal_1_trial.rst``).
+   * - RS-5
+     - The pin check was to compare with release 1.3's committed abstract,
+       which release 2.0's views replace, so it would compare the new
+       abstract with itself.
+     - moderate
+     - Release 1.3's two abstracts are kept as ``views/release_1_3/*.lef``,
+       which the floorplan also reads to place the pins.
+     - ``make pin-compare`` and ``pin-compare-fault`` (one pin moved) at both
+       levels in the release runs.

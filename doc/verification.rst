@@ -65,7 +65,9 @@ no.    mutant                                          reason it survives
                                                        cleared by the next sweep and pass start,
                                                        whenever the gate would be closed, so only
                                                        power differs, which no port shows. The
-                                                       idle-power check was not run on this mutant.
+                                                       front gate bench shows it from inside
+                                                       (section 5.3). The idle-power check was
+                                                       not run on this mutant.
 =====  ==============================================  ===========================================
 
 Mutants 28 (cache gate test enable inverted) and 90 (the ring node's
@@ -162,35 +164,95 @@ no.    mutant                          caught by
                                        crosses source row 128.
 =====  ==============================  ===================================================
 
-5 ECO levels
-============
+5 Release 2.0
+=============
 
-The capability ECO (specification section 14) runs the same testbench on the
-patched copy of the RTL and bench in each ECO level's build folder
-(``eco/capability/2_bench.patch``): ``ID`` reads 0x45495302, ``CAPABILITY``
-reads the lane count at reset and after writes of all ones, and indices 24
-to 31 read zero. The released bench fails on the patched RTL in the runs
-``clk_reset``, ``ring_handshake`` and ``registers`` (seven errors), so the
-register checks see the change. All twelve runs pass at both ECO levels on
-the patched RTL and print the same FIGURE lines as release 1.2
-(``make bench ECO=capability``, with ``DESIGN=islander_eis_l4``), and the
-sign-off command's gate-level runs pass on the patched synthesis and the
-changed layout at both levels (24 of 24).
+5.1 Registers
+-------------
 
-The whole recorded runs of the ECO levels (``runs/eco_1_capability.rst``)
-gave, on the patched RTL:
+Release 2.0 carries ``CAPABILITY`` and the new ``ID`` in the RTL
+(specification section 14). The bench's register runs expect ``ID``
+0x45495320 before and after writes of all ones and in the ring's answer,
+``CAPABILITY`` with the level's lane count at reset and after writes, and
+zero at indices 24 to 31. They run on the RTL in both simulators and on the
+synthesized and routed netlists in the sign-off command's gate-level runs,
+and the equivalence check proves the routed netlist against the RTL. The
+metal revision comes from the tie cells of ``revision_cells``, so every one
+of these runs reads the revision that the layout holds.
 
-==============================  =======================  =======================
-figure                          ``islander_eis_          ``islander_eis_l4_
-                                capability``             capability``
-==============================  =======================  =======================
-lines covered                   99.17%                   99.16%
-branches covered                98.52%                   98.49%
-mutants, general draw           27 of 30                 30 of 30
-mutants, control logic          20 of 20                 20 of 20
-==============================  =======================  =======================
+The release 1.3 ECO levels and their bench patch have left the repository.
+Release 1.3's bench stands in its commit (``b2aafc2``).
 
-The base's three survivors are mutants 17, 21 and 25, the same lines and
-changes as those of section 2 (the draw's ``mutants.csv`` names them), and
-survive for the reasons given there. The four-lane level catches every mutant of its
-draw.
+5.2 Mutants and coverage
+------------------------
+
+The RTL change left both draws as they were in release 1.3, except for line
+numbers in ``config_registers.sv``. The base's survivors are mutants 17, 21
+and 25 of section 2, for the reasons given there, and the four-lane level
+catches every mutant of its draw. The figures of the recorded runs are given
+in section 5.5.
+
+5.3 Front clock gate
+--------------------
+
+Mutant 25 holds the front clock gate's enable at 1. No port shows it, the
+testbench may not reach inside the design, and mutants run without the RTL's
+assertions, so its row stays studied at the ports. A project bench that
+looks inside the design, ``tb/front_gate_tb.sv`` (``make front-gate``, either
+level by ``DESIGN``), counts the rising edges of the gate's output
+(``u_front_gate``) over four windows and requires the gate to pass every
+edge during reset and during a frame, and none while no frame is in flight
+after reset, register writes included, and after the frame has ended.
+
+The table below gives the counts on the RTL. The fault case
+``tests/cases/front_gate_stuck_open.sed`` ties the gate's enable to 1 in a
+copy of the RTL, and ``make front-gate-fault`` passes only when the bench
+then fails on both idle windows.
+
+==================================  ===================  ===================
+window                              ``islander_eis``     ``islander_eis_l4``
+==================================  ===================  ===================
+reset                               59 of 59             59 of 59
+idle after reset                    0 of 6,017           0 of 6,017
+frame                               2,543 of 2,543       2,180 of 2,180
+idle after the frame                0 of 2,207           0 of 2,207
+idle after reset, enable stuck      6,017 of 6,017       6,017 of 6,017
+==================================  ===================  ===================
+
+The bench was not run in four states or on a netlist, and idle power was not
+measured on the mutant.
+
+5.4 Conditions of the added cases
+---------------------------------
+
+The cases ``more/slot_return``, ``more/window_row128`` and ``more/lock_held``
+were written for the four-lane survivors of section 4. Each rests on the
+pipeline's timing of prefetch events, so each run now asserts at the AXI read
+port that its case reached the condition that it was written for, and fails
+with the message "not reached" otherwise. A monitor records the first read of
+each tile, which gives the order of allocations.
+
+* ``more/slot_return``: a tile is read again right after the tile that took
+  its slot, the two being its quadrant's last two allocations ((1, 16) after
+  (1, 0)).
+* ``more/window_row128``: the reads stop while writes are held, the strip is
+  longer than the window reaches, and source row 128 is crossed only after
+  the writes resume.
+* ``more/lock_held``: the reads stop while writes are held, the pass is one
+  strip that the window covers, so that only a lock can stop the reads, and
+  the next tile read takes an earlier tile's slot ((5, 24) on the slot of
+  (5, 8)). The case was made for four lanes. At three lanes the window stops
+  the prefetcher at group 1,728 of 2,112, before the slots come round, so the
+  lock wait is not reached there, the run prints that it is judged at four
+  lanes, and only the stop of the reads is asserted at the base.
+* ``pass_after_held_writes`` records whether the reads stopped before its
+  limit of 40,000 cycles, and fails otherwise.
+
+``make bench-reach-fault`` gives each case another case's data (through the
+bench's ``+cases`` argument and ``tests/cases/reach_other_data.sed``) and
+passes only when each assertion then fails with its own message. It sees all
+three fail at both levels. At the base ``more/lock_held`` takes the data of
+``rot090``, whose every tile is read while writes are held, so only the stop
+of the reads fails there. No case makes the reads run past the loop's limit,
+so that branch of the check is not seen to fail.
+

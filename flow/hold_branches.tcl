@@ -90,7 +90,9 @@ foreach inst [$block getInsts] {
 }
 
 # The timer's registers must all have a branch, or a path could start or end outside every list.
+# Spare flops are tied off and on no clock net, so they start and end no path.
 foreach cell [all_registers -cells] {
+  if {[string match ${spare_prefix}g* [get_full_name $cell]]} continue
   if {![info exists sink_branch([get_full_name $cell])]} {
     error "hold branches: register [get_full_name $cell] has no clock branch"
   }

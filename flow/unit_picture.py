@@ -32,6 +32,7 @@ CLASSES = [
     ("top",                  "pass controller, top", "#000075"),
     ("clock",                "clock tree",           "#000000"),
     ("added",                "added in layout",      "#a0a0a0"),
+    ("spare",                "spare cells",          "#00ff00"),
 ]
 
 # The netlist is flat, and every instance keeps its RTL path up to the first dot as a prefix. A
@@ -59,6 +60,9 @@ TOP_GLUE = re.compile(r"^_\d+_(_\d+)?$")
 ADDED = re.compile(r"^((hold|rebuffer|remap|split|input|output|load_slew)\d+|scan_lockup_\d+"
                    r"|macro_clock_\d+|ring_clk_delay_\d+|clkbuf_\S+|clkload\d+)$")
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|macro_clock_|ring_clk_delay_)")
+
+# Spare cell groups, which the spare stage names by group
+SPARE = re.compile(r"^spare_g\d+_")
 
 NOT_DRAWN = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 ROUTING   = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
@@ -365,6 +369,8 @@ def unit_of(name, prefix=""):
         return "top"
     if ADDED.match(plain):
         return "added"
+    if SPARE.match(plain):
+        return "spare"
     return None
 
 

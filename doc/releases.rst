@@ -14,11 +14,18 @@ commit that adds the run's record to ``runs/``. The two differ only in
 either one rebuilds the same block. Git tags may exist in a working copy, but
 nothing in the repository depends on them.
 
-The RTL was frozen at commit ``c58d378`` (2026-12-21), and every release below
-is built from that RTL. From release 1.3 on, a released block may change by an
-ECO: a patch in ``eco/`` that make applies to a copy of the RTL, and a layout
-stage on the released block's routed database, which the frozen scripts
-still rebuild.
+The RTL was frozen at commit ``c58d378`` (2026-12-21), and releases 1.0 to
+1.3 are built from that RTL. Release 1.3 changed each released block by an
+ECO: a patch that make applied to a copy of the RTL, and a layout stage on
+the released block's routed database. Release 2.0 is a new base-layer
+revision, whose RTL holds that change and which is laid out anew. A later
+fix may be made in metal alone on its routed database.
+
+A release that main no longer builds is built from its commit: check out the
+commit named in the table and run the release run's commands given in its
+run record. For release 1.3 that is ``git checkout b2aafc2``, then ``make
+route views`` at both levels and ``make signoff ECO=capability`` (with and
+without ``DESIGN=islander_eis_l4``), as ``runs/release_1_3.rst`` gives them.
 
 1 Releases
 ==========
@@ -28,26 +35,45 @@ The table lists every release, newest first.
 =======  ===========  ============  ==========================  ==========
 release  built        record        run record                  date
 =======  ===========  ============  ==========================  ==========
-1.3      ``b2aafc2``  see below     ``runs/release_1_3.rst``    2026-12-22
+2.0      ``49ef6e8``  see below     ``runs/release_2_0.rst``    2026-12-22
+1.3      ``b2aafc2``  ``f69d41e``   ``runs/release_1_3.rst``    2026-12-22
 1.2      ``2592902``  ``e591c4f``   ``runs/release_1_2.rst``    2026-12-22
 1.1      ``6978294``  ``c7feed3``   ``runs/release_1_1.rst``    2026-12-22
 1.0      ``3eb2c51``  ``3130030``   ``runs/release_1_0.rst``    2026-12-21
 =======  ===========  ============  ==========================  ==========
 
 The record commit of the newest release is the commit that adds its run
-record, which ``git log --diff-filter=A -- runs/release_1_3.rst`` names. It
+record, which ``git log --diff-filter=A -- runs/release_2_0.rst`` names. It
 is written into this table by the next release.
 
 2 Changes
 =========
 
-2.1 Release 1.3
+2.1 Release 2.0
+---------------
+
+A new base-layer revision of both levels (specification section 14). The
+read-only register ``CAPABILITY`` and the ``ID`` fields are in the RTL, and
+``ID`` reads 0x45495320 (base-layer revision 2, metal revision 0). Each
+level holds spare cell groups, spread over the standard-cell area, and four
+metal revision tie-cell pairs beside the register block, so that a fix can
+be made in metal alone and software can read it. The flow's settings stand
+by stage in each level's setup, floorplan, clock and ECO files, and the flow
+gains a spare cell stage and a metal-only ECO stage, tried once on the base
+(``runs/metal_1_trial.rst``). Pins, pin order and outline are those of
+release 1.3 at each level. Every view is new, and the clock insertion moved
+within its budget (``doc/integration.rst`` section 12). The front clock gate
+has a bench of its own, and the cases added for the four-lane survivors
+assert that they reach their conditions (``doc/design_review.rst`` R8-1 to
+R8-5 and RS-1 to RS-5). The ECO levels of release 1.3 left main.
+
+2.2 Release 1.3
 ---------------
 
 A functional ECO on both released blocks of release 1.2. The read-only
 register ``CAPABILITY`` at index 23 gives the lane count (3 or 4), and
 ``ID`` reads 0x45495302, revision 2, so that software can tell the level and
-revision of the block that it drives (specification section 14). The change
+revision of the block that it drives (specification section 14 at commit ``b2aafc2``). The change
 is the capability ECO (``eco/capability/``): a patch of the RTL and bench,
 applied to a copy, and a layout stage on each routed database of release 1.2
 that rebuilds the changed read multiplexer's cones with the released
@@ -61,7 +87,7 @@ clock insertion are those of release 1.2; the Liberty, netlist, extraction
 and GDS change (``doc/integration.rst`` section 11, ``doc/design_review.rst``
 R7-1 to R7-4 and CAP-1 to CAP-7).
 
-2.2 Release 1.2
+2.3 Release 1.2
 ---------------
 
 A release of two levels from the same frozen RTL. The base ``islander_eis``
@@ -75,7 +101,7 @@ stage stops on any unexpected warning of the merge, and the setup loss from
 release 1.0 to 1.1 is traced to one input path (``doc/design_review.rst``,
 R6-1 to R6-3, and DV-1 to DV-5 for the derivative's plan).
 
-2.3 Release 1.1
+2.4 Release 1.1
 ---------------
 
 A recovery release with the RTL unchanged. The scan chains are ordered by the
@@ -90,7 +116,7 @@ by commits in this log, and the hold section of the clock report explains why
 its func and shift figures agree and adds the scan hops alone
 (``doc/design_review.rst``, R5-1 to R5-3).
 
-2.4 Release 1.0
+2.5 Release 1.0
 ---------------
 
 First release. The routed block, its hand-off views, clock report and view

@@ -996,8 +996,10 @@ bit 0's net from ``u_bit0_low`` to ``u_bit0_high``.
 
 The stage ``6_spares`` adds groups of spare cells after global placement and
 chain stitching, before the timing-driven placement. The groups stand on a
-square grid over the standard-cell area, the select band included. Their
-settings are in each level's ``eco.tcl``, as below.
+grid spread evenly over the core, at most ``spare_pitch`` apart, the select
+band included. A grid point that falls on a macro or its halo moves to the
+nearest free rows, and further groups then fill in at the row sites farthest
+from any group. Their settings are in each level's ``eco.tcl``, as below.
 
 ====================  ===================  ===================================
 setting               value                meaning
@@ -1013,8 +1015,12 @@ setting               value                meaning
 ``spare_prefix``      ``spare_``           name prefix of every spare cell
 ====================  ===================  ===================================
 
-No point lies farther from the nearest grid point than half the diagonal of
-a 40 um square, 28.3 um, which is within the reach of 30 um.
+The groups are added until no row site lies farther from a group than half
+the diagonal of a grid cell (24.5 um at the base's grid of 35.8 by 33.4 um),
+within the reach of 30 um, and the stage stops if any site lies beyond the
+reach. Groups may take the two end rows of a partial keep-out in a channel,
+whose keep-out then stops at the group. All spare and revision cells keep
+their places from this stage to the routed block.
 
 Every group holds the RVT cells below. Each cell's use in a metal fix is
 given beside it.

@@ -256,3 +256,20 @@ three fail at both levels. At the base ``more/lock_held`` takes the data of
 of the reads fails there. No case makes the reads run past the loop's limit,
 so that branch of the check is not seen to fail.
 
+
+5.5 Recorded figures
+--------------------
+
+The whole recorded sign-offs of release 2.0 (``runs/signoff_6.rst``) gave
+the figures below on the RTL of commit ``2e92856``. Every run of the bench
+also passed on the synthesized and routed netlists at both levels (24 of 24
+gate-level runs).
+
+==============================  ===================  ===================
+figure                          ``islander_eis``     ``islander_eis_l4``
+==============================  ===================  ===================
+lines covered                   99.17%               99.16%
+branches covered                98.52%               98.49%
+mutants, general draw           27 of 30             30 of 30
+mutants, control logic          20 of 20             20 of 20
+==============================  ===================  ===================

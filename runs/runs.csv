@@ -37,3 +37,8 @@ eco_1_capability,patched RTL LANES 3,12_capability,18.1,0.0,3.1,0,0,10302.7,55.7
 eco_1_capability,patched RTL LANES 4,12_capability,23.8,0.0,3.2,0,0,11100.4,55.7,four-lane ECO level: SIGNOFF PASS with --record (30 passed); 84 cells added and 45 removed as listed and 0 moved; every clock sink within 0.45 ps of release 1.2; IR 1.82% on each rail at its worst phase; mutants 30 of 30
 release_1_3,patched RTL LANES 3,12_capability,18.1,0.0,3.1,0,0,10302.7,55.7,base ECO level: SIGNOFF PASS with --release (31 passed: frozen and record included); release 1.2 database rebuilt equal; own scripts pass; built commit b2aafc2
 release_1_3,patched RTL LANES 4,12_capability,23.8,0.0,3.2,0,0,11100.4,55.7,four-lane ECO level: SIGNOFF PASS with --release (31 passed: frozen and record included); release 1.2 database rebuilt equal; own scripts pass; built commit b2aafc2
+signoff_6,RTL 2.0 LANES 3,11_eco,40.0,0.0,1.9,0,0,10317.9,55.8,SIGNOFF PASS with --record (29 passed); spares 42 groups within 24.3 um; hold-branches and pictures failed on the spare flops and cells and passed after their fixes
+signoff_6,RTL 2.0 LANES 4,11_eco,32.1,0.0,2.2,0,0,11149.1,55.8,SIGNOFF PASS with --record (29 passed); spares 41 groups within 24.8 um
+metal_1_trial,RTL 2.0 LANES 3 metal revision 1,12_metal,40.0,0.0,1.9,0,0,10317.9,55.8,SIGNOFF PARTIAL (22 passed and 11 left out with reasons): frozen with base layers and 13 layers unchanged; 1 net rerouted on M1 to M4
+release_2_0,RTL 2.0 LANES 3,11_eco,40.0,0.0,1.9,0,0,10317.9,55.8,base: SIGNOFF PASS with --release (30 passed: record included); own scripts pass; pins and outline of release 1.3; built commit 49ef6e8
+release_2_0,RTL 2.0 LANES 4,11_eco,32.1,0.0,2.2,0,0,11149.1,55.8,four lanes: SIGNOFF PASS with --release (30 passed: record included); own scripts pass; pins and outline of release 1.3; built commit 49ef6e8

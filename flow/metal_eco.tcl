@@ -218,9 +218,14 @@ if {$step eq "list"} {
   set shapes 0
   set shape [odb::dbShape]
   set iterator [odb::dbWireShapeItr]
+  set clock_boxes {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
       continue
+    }
+    set rule "NULL"
+    if {[$net getSigType] eq "CLOCK"} {
+      set rule [$net getNonDefaultRule]
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -233,11 +238,23 @@ if {$step eq "list"} {
             set via [$shape getVia]
           }
           set box [$via getBBox]
-          odb::dbSBox_create $special_wire $via [expr {[$shape xMin] - [$box xMin]}] \
-            [expr {[$shape yMin] - [$box yMin]}] NONE
+          set origin_x [expr {[$shape xMin] - [$box xMin]}]
+          set origin_y [expr {[$shape yMin] - [$box yMin]}]
+          odb::dbSBox_create $special_wire $via $origin_x $origin_y NONE
+          if {$rule ne "NULL"} {
+            foreach via_box [$via getBoxes] {
+              lappend clock_boxes [list $rule [$via_box getTechLayer] \
+                [expr {[$via_box xMin] + $origin_x}] [expr {[$via_box yMin] + $origin_y}] \
+                [expr {[$via_box xMax] + $origin_x}] [expr {[$via_box yMax] + $origin_y}]]
+            }
+          }
         } else {
           odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
             [$shape xMax] [$shape yMax] NONE
+          if {$rule ne "NULL"} {
+            lappend clock_boxes [list $rule [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+              [$shape xMax] [$shape yMax]]
+          }
         }
         incr shapes
       }
@@ -258,8 +275,44 @@ if {$step eq "list"} {
     set change_top_layer $rewiring_top_layer
   }
   set_routing_layers -signal $change_layers -clock $clock_layers
+
+  # ------------------------------------------------------------ clock keep-outs
+  # A held clock wire is a special wire without its non-default rule, so the router would keep
+  # only the LEF spacing from it. Each held shape of a clock net with a rule is therefore blocked
+  # on its layer, bloated by the rule's spacing there, for this session only.
+  # METAL_CLOCK_KEEPOUT=off leaves them out, for the stage's fault case alone.
+  set top_level [[[ord::get_db_tech] findLayer $change_top_layer] getRoutingLevel]
+  set keepouts {}
+  if {[info exists ::env(METAL_CLOCK_KEEPOUT)] && $::env(METAL_CLOCK_KEEPOUT) eq "off"} {
+    puts "metal: clock keep-outs left out"
+  } else {
+    foreach entry $clock_boxes {
+      lassign $entry rule layer x0 y0 x1 y1
+      if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} {
+        continue
+      }
+      set spacing [$layer_rule getSpacing]
+      lappend keepouts [odb::dbObstruction_create $block $layer [expr {$x0 - $spacing}] \
+        [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+    }
+    puts "metal: [llength $keepouts] clock keep-outs from [llength $clock_boxes] shapes of ruled clock nets"
+  }
+
   set_global_routing_layer_adjustment $change_layers $route_adjustment
   global_route
+  detailed_route -output_drc $reports/${stage}_drc_keepouts.rpt -top_routing_layer $change_top_layer \
+    -droute_end_iter $route_iterations
+
+  # A keep-out overlaps its own clock wire and touches the held wires beside it, which the router
+  # counts as violations that the layout will not have. The keep-outs therefore go, and a second
+  # pass over the loaded wires gives the report that the stage is judged by.
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
   detailed_route -output_drc $reports/${stage}_drc.rpt -top_routing_layer $change_top_layer \
     -droute_end_iter $route_iterations
 
@@ -355,6 +408,148 @@ if {$step eq "list"} {
   foreach line $report {
     puts "metal: $line"
   }
+
+  # ------------------------------------------------------------ clock spacing
+  # Least spacing per layer from every new wire to every clock wire, against the clock net's
+  # non-default rule on that layer, or the LEF spacing where it has none. Clock shapes are sorted
+  # into bins, and only those within spacing_window of a new shape are measured.
+  set dbu            [$block getDbUnitsPerMicron]
+  set spacing_window [expr {5 * $dbu}]
+  set bin_size       $spacing_window
+
+  proc wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return $boxes
+    }
+    $::iterator begin $wire
+    while {[$::iterator next $::shape]} {
+      if {[$::shape isVia]} {
+        set via [$::shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$::shape getVia]
+        }
+        set box [$via getBBox]
+        set origin_x [expr {[$::shape xMin] - [$box xMin]}]
+        set origin_y [expr {[$::shape yMin] - [$box yMin]}]
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {[$layer getType] eq "ROUTING"} {
+            lappend boxes [list [$layer getName] [expr {[$via_box xMin] + $origin_x}] \
+              [expr {[$via_box yMin] + $origin_y}] [expr {[$via_box xMax] + $origin_x}] \
+              [expr {[$via_box yMax] + $origin_y}]]
+          }
+        }
+      } else {
+        lappend boxes [list [[$::shape getTechLayer] getName] [$::shape xMin] [$::shape yMin] \
+          [$::shape xMax] [$::shape yMax]]
+      }
+    }
+    return $boxes
+  }
+
+  set tech [ord::get_db_tech]
+  array unset clock_bin
+  set clock_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getName] in $routed_nets} {
+      continue
+    }
+    incr clock_nets
+    set rule [$net getNonDefaultRule]
+    set rule_name [expr {$rule eq "NULL" ? "LEF" : [$rule getName]}]
+    foreach box [wire_boxes $net] {
+      lassign $box layer_name x0 y0 x1 y1
+      set layer [$tech findLayer $layer_name]
+      set spacing [$layer getSpacing]
+      if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+        set spacing [[$rule getLayerRule $layer] getSpacing]
+      }
+      set entry [list [$net getName] $rule_name $spacing $x0 $y0 $x1 $y1]
+      for {set bin_x [expr {$x0 / $bin_size}]} {$bin_x <= $x1 / $bin_size} {incr bin_x} {
+        for {set bin_y [expr {$y0 / $bin_size}]} {$bin_y <= $y1 / $bin_size} {incr bin_y} {
+          lappend clock_bin($layer_name,$bin_x,$bin_y) $entry
+        }
+      }
+    }
+  }
+  if {$clock_nets == 0} {
+    error "metal: no clock net in $out/$stage.def, so the clock spacing cannot be measured"
+  }
+
+  set new_layers {}
+  set shortfalls {}
+  foreach name $routed_nets {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach box [wire_boxes $net] {
+      lassign $box layer_name x0 y0 x1 y1
+      if {$layer_name ni $new_layers} {
+        lappend new_layers $layer_name
+      }
+      set seen [dict create]
+      for {set bin_x [expr {($x0 - $spacing_window) / $bin_size}]} {$bin_x <= ($x1 + $spacing_window) / $bin_size} {incr bin_x} {
+        for {set bin_y [expr {($y0 - $spacing_window) / $bin_size}]} {$bin_y <= ($y1 + $spacing_window) / $bin_size} {incr bin_y} {
+          if {![info exists clock_bin($layer_name,$bin_x,$bin_y)]} {
+            continue
+          }
+          foreach entry $clock_bin($layer_name,$bin_x,$bin_y) {
+            if {[dict exists $seen $entry]} {
+              continue
+            }
+            dict set seen $entry 1
+            lassign $entry clock_name rule_name spacing clock_x0 clock_y0 clock_x1 clock_y1
+            set gap_x [expr {max(0, $clock_x0 - $x1, $x0 - $clock_x1)}]
+            set gap_y [expr {max(0, $clock_y0 - $y1, $y0 - $clock_y1)}]
+            set gap [expr {hypot($gap_x, $gap_y)}]
+            if {$gap > $spacing_window} {
+              continue
+            }
+            set key $layer_name,$rule_name
+            if {![info exists least($key)] || $gap < [lindex $least($key) 0]} {
+              set least($key) [list $gap $spacing $clock_name $name]
+            }
+            if {$gap < $spacing} {
+              lappend shortfalls [format "%s %.4f um from %s to %s, rule %.3f um of %s" $layer_name \
+                [expr {$gap / $dbu}] $name $clock_name [expr {$spacing / double($dbu)}] $rule_name]
+            }
+          }
+        }
+      }
+    }
+  }
+
+  set report {}
+  set rule_names [list LEF {*}[lmap rule [$block getNonDefaultRules] { $rule getName }]]
+  foreach layer_name [lsort $new_layers] {
+    foreach rule_name $rule_names {
+      if {[info exists least($layer_name,$rule_name)]} {
+        lassign $least($layer_name,$rule_name) gap spacing clock_name name
+        lappend report [format "clock    %-4s %-12s least %6.3f um, rule %5.3f um, %s to %s" $layer_name $rule_name \
+          [expr {$gap / $dbu}] [expr {$spacing / double($dbu)}] $name $clock_name]
+      } else {
+        lappend report [format "clock    %-4s %-12s none within %.1f um" $layer_name $rule_name \
+          [expr {$spacing_window / double($dbu)}]]
+      }
+    }
+  }
+  if {[llength $new_layers] == 0} {
+    error "metal: the changed nets have no wires to measure"
+  }
+  foreach line [lsort -unique $shortfalls] {
+    lappend report "under    $line"
+  }
+  write_lines $reports/${stage}_clock_spacing.txt $report
+  foreach line $report {
+    puts "metal: $line"
+  }
+  if {[llength $shortfalls] > 0} {
+    error "metal: clock spacing FAIL, [llength [lsort -unique $shortfalls]] new shapes under a clock net's rule"
+  }
+  puts "metal: clock spacing PASS, every new wire keeps its rule from $clock_nets clock nets"
 
   # ------------------------------------------------------------ outputs
   # The netlist leaves out taps and fill, which have no function. The stage report extracts the

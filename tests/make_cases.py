@@ -175,6 +175,7 @@ class Case:
         self.rng = rng
         self.beats = list(beats)
         self.estimator = estimator
+        self.wraps_columns = False
 
 
 def header(path, title):
@@ -262,6 +263,8 @@ def emit(case, require_single_fetch=False, held_writes=False):
     writes = model.output_writes(regs, out_plane)
     fetches = model.tile_fetches(regs, table, LANES)
     addresses = model.read_addresses(regs, fetches)
+    if case.wraps_columns:
+        addresses = [wrapped_column(regs, address) for address in addresses]
     if require_single_fetch and len(set(fetches)) != len(fetches):
         raise ValueError(f"{case.name}: a tile is fetched twice")
 
@@ -353,6 +356,44 @@ def manual_case(name, title, seed, src_size, dst_size, theta, scale=model.ONE,
     regs.roll_offset = offset
     src = textured_plane(regs.src_width, regs.src_height, rng)
     return Case(name, title, regs, src, rng)
+
+
+class WideRegisters(model.Registers):
+    """Registers of a source plane past the frame limit, which the block takes."""
+
+    def check(self):
+        width = self.src_width
+        self.src_width = min(width, model.MAX_SOURCE_WIDTH)
+        try:
+            super().check()
+        finally:
+            self.src_width = width
+
+
+def wrapped_column(regs, address):
+    """Read address of a beat as the block issues it past the frame limit."""
+    offset = address - regs.src_base
+    beat = (offset % regs.src_pitch) // 16
+    limit = model.MAX_SOURCE_WIDTH // model.BEAT_SAMPLES
+    return address - 16 * limit if beat >= limit else address
+
+
+def beyond_width_case(name, title, seed, src_size, dst_size, theta, center):
+    """FR-3: columns at 6,144 and above read the column 6,144 lower.
+
+    The block keeps nine bits of the tile column in the read address and the
+    tag, so the source is given its aliased columns and the reads their
+    wrapped addresses.
+    """
+    regs = WideRegisters()
+    regs.src_width, regs.src_height = src_size
+    regs.dst_width, regs.dst_height = dst_size
+    place_planes(regs)
+    case = manual_case(name, title, seed, src_size, dst_size, theta, center=center, regs=regs)
+    for row in case.src:
+        row[model.MAX_SOURCE_WIDTH:] = row[:len(row) - model.MAX_SOURCE_WIDTH]
+    case.wraps_columns = True
+    return case
 
 
 def same_geometry(case, name, title, seed):
@@ -478,6 +519,11 @@ def frame_cases():
     emit(manual_case("more/end_columns", "the last columns of a 6144x16 plane", 44,
                      (6144, 16), (48, 16), angle(2), center=(6118.2, 8.4)))
 
+    # past the frame limit, across column 6,144
+    emit(beyond_width_case("more/beyond_width", "columns 6126 to 6174 of a 6216x16 plane, "
+                           "past the frame limit", 45, (6216, 16), (48, 16), angle(2),
+                           center=(6150.2, 8.4)))
+
 
 def stress_cases():
     ALLOCATOR.restart()
@@ -513,13 +559,19 @@ def stress_cases():
     if LANES == DEFAULT_LANES:
         held = manual_case("held_writes", "0 degree strip read ahead while writes are held",
                            56, (400, 40), (512, 32), 0, center=(366.37, 16.61))
-    else:
+    elif LANES <= 5:
         # At four lanes the prefetcher stops six output tiles in, which at scale 1
         # span 17 tile columns and so meet a slot twice. At scale 0.75 they span
         # 13, and (22, 0), the first tile in slot 3 of quadrant 0, is needed by
-        # the fourth output tile.
+        # the fourth output tile. Five lanes stop at 6.6 output tiles, 14 columns.
         held = manual_case("held_writes", "0 degree strip at scale 0.75 read ahead while "
                            "writes are held", 56, (400, 40), (512, 32), 0, scale=0xC000,
+                           center=(366.37, 16.61))
+    else:
+        # Six groups a row take the prefetcher 7.3 output tiles in, 14.7 tile
+        # columns at scale 0.75, so a slot is met twice. Scale 0.625 spans 12.2.
+        held = manual_case("held_writes", "0 degree strip at scale 0.625 read ahead while "
+                           "writes are held", 56, (400, 40), (512, 32), 0, scale=0xA000,
                            center=(366.37, 16.61))
     emit(held, held_writes=True)
 
@@ -673,10 +725,10 @@ def warm_cases():
 def main():
     global CASES, LANES, OUTPUT_TILE_GROUPS
     parser = argparse.ArgumentParser(description="testbench cases from the reference model")
-    parser.add_argument("--lanes", type=int, choices=(3, 4), default=DEFAULT_LANES,
+    parser.add_argument("--lanes", type=int, choices=(3, 4, 5, 6), default=DEFAULT_LANES,
                         help="lane count of the level")
     parser.add_argument("--out", type=pathlib.Path,
-                        help="folder of the case folders, tests/cases or tests/cases/l4 by default")
+                        help="folder of the case folders, tests/cases or tests/cases/lLANES by default")
     arguments = parser.parse_args()
     LANES = arguments.lanes
     OUTPUT_TILE_GROUPS = model.OUTPUT_TILE * -(-model.OUTPUT_TILE // LANES)

@@ -21,7 +21,38 @@ DESIGN_JSON  := designs/$(DESIGN).json
 BUILD        := build/$(DESIGN)
 endif
 
+# ECO levels: a released level with a metal-only change on its routed DEF (make ... ECO=metal1).
+# The released level still builds in its own folder and is the ECO's start; the patched sources,
+# their synthesis and the metal-only stage go to build/LEVEL, and that stage is the level's last, so
+# that the reports, views and checks behind it read the changed block.
+ECO          ?=
+ECOS         := metal1
+ifneq ($(ECO),)
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error ECO must be one of $(ECOS))
+endif
+LEVEL        := $(DESIGN)_$(ECO)
+FROZEN_BUILD := $(BUILD)
+BUILD        := build/$(LEVEL)
+DESIGN_JSON  := designs/$(LEVEL).json
+ECO_DIR      := eco/$(subst metal,metal_,$(ECO))
+override FINAL_STAGE      := 12_$(ECO)
+override TREE_STAGES      := $(FINAL_STAGE)
+override CLOCK_STAGES     := $(FINAL_STAGE)
+override VIEWS_COMMIT_DIR := views/$(LEVEL)
+METAL_START    := $(FROZEN_BUILD)/flow/11_eco.def
+METAL_REWIRING := $(ECO_DIR)/$(DESIGN).tcl
+SIGNOFF_SCRIPTS  = clock-report clock-report-fault clock-compare clock-compare-fault own-checks own-faults \
+                   soc-feed-points-check soc-feed-points-fault hold-branches hold-branches-fault \
+                   clock-document clock-document-fault abstract-check abstract-check-fault pictures \
+                   hold-census hold-census-fault power-classes power-classes-fault gds-fault select-paths \
+                   cases-check cases-check-fault setup-paths-fault pin-compare pin-compare-fault \
+                   spare-cells spare-cells-fault revision-cells revision-cells-fault \
+                   front-gate front-gate-fault bench-reach-fault patch-fault \
+                   metal-held metal-held-fault metal-rewire-fault metal-drc-fault $(ECO_SCRIPTS)
+else
 LEVEL        := $(DESIGN)
+endif
 SIGNOFF_OUT  := build/signoff/$(LEVEL)
 FLOW_CONFIG  := $(foreach part,setup floorplan clock eco,flow/$(DESIGN)/$(part).tcl)
 export DESIGN_JSON FLOW_CONFIG
@@ -34,7 +65,7 @@ SOURCE_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD
 all: place
 
 help:
-	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes select-paths setup-paths gds-fault cases-check pin-compare spare-cells revision-cells front-gate metal-trial ci signoff own-checks own-faults (DESIGN=islander_eis or islander_eis_l4)"
+	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes select-paths setup-paths gds-fault cases-check pin-compare spare-cells revision-cells front-gate patch bench-lanes reset-entry-fault ci signoff own-checks own-faults (DESIGN=islander_eis or islander_eis_l4, ECO=metal1 for the ECO levels)"
 
 -include $(wildcard tools/*.mk)
 -include flow/flow.mk
@@ -53,7 +84,8 @@ help:
 -include scripts/front_gate.mk
 -include scripts/spares.mk
 -include scripts/pins.mk
--include eco/metal_trial/trial.mk
+-include flow/metal.mk
+-include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -63,11 +95,15 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 # The base level runs the models, the lock and its own checks; the derivative then runs its
-# bench, coverage, mutants and flow through placement. Each level also runs the front gate bench
-# and the fault cases of the gate and of the bench's reach assertions.
-.PHONY: ci signoff-ci ci-derivatives ci-benches
-ifeq ($(DESIGN),islander_eis)
-ci: model-test signoff-ci ci-benches flow-ci ci-derivatives
+# bench, coverage, mutants and flow through placement, and each ECO level its patched bench, the
+# early sign-off of its patched synthesis and the ECO's own short checks (ECO_CI). Each released
+# level also runs the front gate bench and the fault cases of the gate and of the bench's reach
+# assertions.
+.PHONY: ci signoff-ci ci-derivatives ci-benches ci-ecos early-netlist
+ifneq ($(ECO),)
+ci: signoff-ci early-netlist $(ECO_CI)
+else ifeq ($(DESIGN),islander_eis)
+ci: model-test signoff-ci ci-benches flow-ci ci-derivatives ci-ecos
 else
 ci: signoff-ci ci-benches flow-ci
 endif
@@ -77,5 +113,12 @@ ci-benches: front-gate front-gate-fault bench-reach-fault
 ci-derivatives:
 	$(MAKE) --no-print-directory ci DESIGN=islander_eis_l4 CI_CHECKS=design,bench,coverage,mutants
 
-signoff-ci:
+ci-ecos:
+	$(MAKE) --no-print-directory ci DESIGN=islander_eis ECO=metal1 CI_CHECKS=design,bench
+	$(MAKE) --no-print-directory ci DESIGN=islander_eis_l4 ECO=metal1 CI_CHECKS=design,bench
+
+signoff-ci: $(if $(ECO),patch)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)
+
+early-netlist: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(NETLIST)

@@ -13,6 +13,12 @@ once on the base's release candidate before release. It sets metal revision
 1, so that ``ID`` reads 0x45495321. It is a run record, not a release, and
 the trial is not a level of the design: ``make signoff`` does not build it.
 
+The trial's files (``eco/metal_trial/``, with its make include and
+configuration) left main with release 2.1, whose ECO levels make the same
+revision change on both released blocks (``runs/eco_2_metal_1.rst``). The
+trial builds from commit ``a2bd530``, the record of release 2.0, with ``make
+metal-trial THREADS=4``.
+
 The trial ran as ``make metal-trial THREADS=4`` with its own build folder.
 The base that it started from was built from the flow of commit ``61de97f``,
 and the trial's files (``eco/metal_trial/``, the stage and

@@ -5,7 +5,8 @@
 CENSUS_STAGE ?= $(FINAL_STAGE)
 CENSUS_DIR   ?= $(BUILD)/census/$(CENSUS_STAGE)
 HOLD_CENSUS   = python3 scripts/hold_census.py
-CENSUS_FLOW  ?= $(FLOW_DIR)
+# The stage DEFs that tell when each hold buffer came are the released level's at an ECO level.
+CENSUS_FLOW  ?= $(if $(ECO),$(FROZEN_FLOW_DIR),$(FLOW_DIR))
 
 .PHONY: hold-census hold-census-fault
 hold-census: $(CENSUS_DIR)/hold_buffers.tsv

@@ -13,15 +13,15 @@ $(FLOW_DIR)/reports/clock_%_fast_shift.tsv: $(FLOW_DIR)/%.odb flow/clock_report.
 
 # ---------------------------------------------------------------- hand-off document
 # CLOCK_HOLD_FRAGMENT names the section on hold across the branches, when one is wanted
-# ($(BUILD)/handoff/hold_branches.rst), and is made by its own rule. A derivative's document and
-# pictures go to a folder of their own under runs/.
+# ($(BUILD)/handoff/hold_branches.rst), and is made by its own rule. A derivative's or an ECO
+# level's document and pictures go to a folder of their own under runs/.
 RUNS_DIR            := $(if $(filter islander_eis,$(LEVEL)),runs,runs/$(LEVEL))
 CLOCK_TABLES        := $(foreach mode,func shift,$(foreach corner,slow fast, \
                          $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_$(corner)$(if $(filter shift,$(mode)),_shift).tsv))
 CLOCK_DOCUMENT_RST  := $(RUNS_DIR)/clock_report.rst
 CLOCK_HOLD_FRAGMENT ?=
 CLOCK_DOCUMENT       = python3 scripts/clock_document.py --config $(FLOW_CONFIG)
-CLOCK_DOCUMENT_MAKE := make clock-document$(if $(filter-out islander_eis,$(DESIGN)), DESIGN=$(DESIGN))
+CLOCK_DOCUMENT_MAKE := make clock-document$(if $(filter-out islander_eis,$(DESIGN)), DESIGN=$(DESIGN))$(if $(ECO), ECO=$(ECO))
 
 .PHONY: clock-document clock-document-fault
 clock-document: $(CLOCK_TABLES) $(CLOCK_HOLD_FRAGMENT)

@@ -8,7 +8,8 @@ OWN_DIR     ?= $(BUILD)/own
 OWN_DEF     ?= $(FLOW_DIR)/7_place.def
 OWN_NETLIST ?= $(FLOW_DIR)/7_place.v
 OWN_SPEF    ?=
-OWN_CHAINS  ?= $(FLOW_DIR)/reports/scan_chains_cts.txt
+# An ECO level keeps the released chains, whose report the released flow wrote.
+OWN_CHAINS  ?= $(if $(ECO),$(FROZEN_FLOW_DIR),$(FLOW_DIR))/reports/scan_chains_cts.txt
 
 # The placed netlist comes from the stage that writes the equivalence netlist, so the default
 # netlist is never older than the placement.

@@ -1,28 +1,26 @@
 # ===========================================================================
-# islander_eis_metal_trial.toml : sign-off of metal revision 1 on the base
+# islander_eis_metal1.toml : sign-off of metal revision 1 on the base block
 # ===========================================================================
 
 include = ["signoff/islander_eis.limits.toml", "signoff/islander_eis.soc_grid.toml"]
-design  = "$build/metal_trial/islander_eis_metal_trial.json"
-
-# The build folder of the base, whose trial folder holds the patched copy and the changed block
-[vars]
-build = "build"
+design  = "designs/islander_eis_metal1.json"
 
 [files]
-synth = "$build/metal_trial/flow/synth/islander_eis.v"
-def   = "$build/metal_trial/flow/12_metal.def"
-gds   = "$build/metal_trial/flow/islander_eis.gds"
+synth = "build/islander_eis_metal1/flow/synth/islander_eis.v"
+def   = "build/islander_eis_metal1/flow/12_metal1.def"
+gds   = "build/islander_eis_metal1/flow/islander_eis.gds"
 
 # ---------------------------------------------------------------- metal-only change
-# The block is the base's routed block with bit 0 of the metal revision moved from its low tie
-# cell to its high one. Cells, fill, placement and the base layers stay, and so does every wire
-# on a layer that the new route did not use. The rerouted net uses M1 to M4 and V1 to V3.
+# The block is release 2.0's routed block, rebuilt by make from the frozen scripts, with four AXI
+# handshakes gated by the clk reset through spare gates and bit 0 of the metal revision moved to its
+# high tie cell. Cells, fill, placement and the base layers stay. The new wires use M1 to M5, and a
+# changed net is routed again whole, so nets that crossed M6 and M7 lose those wires; every layer
+# from V7 up keeps the start's wires.
 [frozen]
-start  = "$build/flow/11_eco.def"
+start  = "build/flow/11_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a metal-only change rewires one net between the tie cells of its pair and reroutes it alone"
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "metal revision 1 rewires spare gates and one revision tie cell of the released block and reroutes only the nets that it changes"
 
 [[goal]]
 figure = "cells_added"
@@ -33,14 +31,20 @@ figure = "cells_removed"
 max    = 0
 
 [[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
 figure = "cells_moved"
 max    = 0
 
-# Only bit 0's net is routed again; the unloaded net that the low cell takes over has no wire.
+# The nets rerouted are those of the four port gates (three inverter and NOR2 pairs, and an OAI21,
+# INVx2 and NOR2 for rd_axi_rready), the reset net, the taps on the gates' inputs, the four spare
+# groups' tie nets and bit 0's net; the low tie cell's former net has no wire.
 [[goal]]
 figure = "nets_rerouted"
-min    = 1
-max    = 1
+min    = 22
+max    = 22
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -146,3 +150,62 @@ scheme = "qualified"
 from   = ["u_register_ring.answer_data"]
 to     = ["u_register_ring.packet"]
 reason = "the answer data are held from before the answer rises until the request falls, and the node takes them on its synchronized answer"
+
+# ---------------------------------------------------------------- hand-off views
+[[rebuilt]]
+committed = "views/islander_eis_metal1/islander_eis.lef"
+built     = "build/islander_eis_metal1/views/islander_eis.lef"
+
+[[rebuilt]]
+committed = "views/islander_eis_metal1/islander_eis_slow.lib"
+built     = "build/islander_eis_metal1/views/islander_eis_slow.lib"
+
+[[rebuilt]]
+committed = "views/islander_eis_metal1/islander_eis_fast.lib"
+built     = "build/islander_eis_metal1/views/islander_eis_fast.lib"
+
+[[rebuilt]]
+committed = "views/islander_eis_metal1/func_views.sdc"
+built     = "build/islander_eis_metal1/views/func_views.sdc"
+
+[[rebuilt]]
+committed = "views/islander_eis_metal1/func.sdc"
+built     = "build/islander_eis_metal1/views/func.sdc"
+
+[[rebuilt]]
+committed = "views/islander_eis_metal1/shift.sdc"
+built     = "build/islander_eis_metal1/views/shift.sdc"
+
+[[rebuilt]]
+committed = "views/islander_eis_metal1/views.txt"
+built     = "build/islander_eis_metal1/views/views.txt"
+
+# ---------------------------------------------------------------- released views
+# The start is rebuilt from release 2.0's scripts, and its views must equal release 2.0's.
+[[rebuilt]]
+committed = "views/islander_eis.lef"
+built     = "build/views/islander_eis.lef"
+
+[[rebuilt]]
+committed = "views/islander_eis_slow.lib"
+built     = "build/views/islander_eis_slow.lib"
+
+[[rebuilt]]
+committed = "views/islander_eis_fast.lib"
+built     = "build/views/islander_eis_fast.lib"
+
+[[rebuilt]]
+committed = "views/func_views.sdc"
+built     = "build/views/func_views.sdc"
+
+[[rebuilt]]
+committed = "views/func.sdc"
+built     = "build/views/func.sdc"
+
+[[rebuilt]]
+committed = "views/shift.sdc"
+built     = "build/views/shift.sdc"
+
+[[rebuilt]]
+committed = "views/views.txt"
+built     = "build/views/views.txt"

@@ -10,7 +10,7 @@
 # The file then holds each rail at its worst phase, not one physical grid.
 SOC_M8_WIDTH    ?= 1.6
 SOC_M8_PITCH    ?= 20
-SOC_GRID_FILE   := signoff/$(DESIGN).soc_grid.toml
+SOC_GRID_FILE   := signoff/$(LEVEL).soc_grid.toml
 SOC_GRID_DIR     = $(BUILD)/power
 SOC_FEED_POINTS  = python3 scripts/soc_feed_points.py --width $(SOC_M8_WIDTH) --pitch $(SOC_M8_PITCH) \
                    --offset $(SOC_M8_OFFSET) $(if $(SOC_M8_VSS_OFFSET),--vss-offset $(SOC_M8_VSS_OFFSET))

@@ -2,7 +2,7 @@
 # islander_eis_l4_metal1.toml : sign-off of metal revision 1 on the four-lane derivative
 # ===========================================================================
 
-include = ["signoff/islander_eis_l4.limits.toml", "signoff/islander_eis_l4.soc_grid.toml"]
+include = ["signoff/islander_eis_l4.limits.toml", "signoff/islander_eis_l4_metal1.soc_grid.toml"]
 design  = "designs/islander_eis_l4_metal1.json"
 
 [files]

@@ -2,7 +2,7 @@
 # islander_eis_metal1.toml : sign-off of metal revision 1 on the base block
 # ===========================================================================
 
-include = ["signoff/islander_eis.limits.toml", "signoff/islander_eis.soc_grid.toml"]
+include = ["signoff/islander_eis.limits.toml", "signoff/islander_eis_metal1.soc_grid.toml"]
 design  = "designs/islander_eis_metal1.json"
 
 [files]

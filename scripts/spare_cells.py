@@ -253,6 +253,16 @@ def measure(arguments):
         misses.append(f"no spare group named {prefix}g<number>_ in {arguments.def_file}")
 
     # Completeness, ties and open outputs
+    used = set()
+    if arguments.used:
+        try:
+            with open(arguments.used) as handle:
+                used = {line.split()[1] for line in handle if line.startswith("cell ")}
+        except OSError as error:
+            raise Unreadable(f"cannot read {arguments.used}: {error}")
+        if not used:
+            raise Unreadable(f"{arguments.used} lists no rewired cell")
+    in_use = []
     wanted = sorted(masters + [tie_master])
     centres = {}
     for group in sorted(groups):
@@ -283,6 +293,12 @@ def measure(arguments):
                 continue
             lef = cells[components[name][0]]
             loose = sorted(pin for pin in lef["inputs"] if pin_net.get((name, pin)) != tie_net)
+            # A spare that a metal change uses must have left its ties, and is then free of them.
+            if name in used:
+                in_use.append(f"g{group} {name}")
+                if not loose:
+                    misses.append(f"g{group} {name} is listed as used but keeps every input on {tie_net}")
+                continue
             if loose:
                 misses.append(f"g{group} {name} inputs {loose} are not on the tie net {tie_net}")
             driven = sorted(pin for pin in lef["outputs"] if (name, pin) in pin_net)
@@ -322,6 +338,8 @@ def measure(arguments):
         name, x, y, group = worst_cell
         lines.append(f"worst distance {worst:.1f} um: {name} at {x:.2f} {y:.2f} um from g{group}")
     lines.append(f"spare area {spare_area:.1f} um2 of {cell_area:.1f} um2 standard-cell area, {100 * share:.2f} %")
+    if arguments.used:
+        lines.append(f"{len(in_use)} spares in use by the metal change: " + ", ".join(in_use))
     lines += ["MISS  " + text for text in misses]
     if beyond:
         verdict = f"FAIL, {len(beyond)} logic cells beyond {reach:g} um of a group, worst {worst:.1f} um"
@@ -340,6 +358,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--config", nargs="+", required=True, help="the level's layout settings")
     parser.add_argument("--out", help="report to write; the summary is printed")
+    parser.add_argument("--used", help="changes list of a metal-only stage, whose rewired spares are in use")
     arguments = parser.parse_args()
 
     try:

@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------------------
 
 SPARE_CHECK    = python3 scripts/spare_cells.py --lef $(OWN_LEFS) --config $(FLOW_CONFIG)
+# At an ECO level the spares that the metal-only stage rewired are in use.
+SPARE_USED     = $(if $(ECO),--used $(FLOW_DIR)/$(FINAL_STAGE)_changes.txt)
 REVISION_CHECK = python3 scripts/revision_cells.py --lef $(OWN_LEFS) --config $(FLOW_CONFIG)
 
 .PHONY: spare-cells spare-cells-fault revision-cells revision-cells-fault
@@ -10,7 +12,7 @@ REVISION_CHECK = python3 scripts/revision_cells.py --lef $(OWN_LEFS) --config $(
 # ---------------------------------------------------------------- spare cells
 spare-cells:
 	@mkdir -p $(OWN_DIR)
-	@$(SPARE_CHECK) --def $(OWN_DEF) --out $(OWN_DIR)/spare_cells.txt
+	@$(SPARE_CHECK) --def $(OWN_DEF) --out $(OWN_DIR)/spare_cells.txt $(SPARE_USED)
 
 # With every odd-numbered group gone, logic cells must lie beyond reach.
 spare-cells-fault:
@@ -24,6 +26,13 @@ spare-cells-fault:
 	  || { tail -3 $(OWN_DIR)/faults/spare_thinned.log; echo "spare-cells-fault: failed for another reason"; exit 1; }
 	@tail -1 $(OWN_DIR)/faults/spare_thinned.log
 	@echo "spare-cells-fault: the thinned grid is caught"
+ifneq ($(ECO),)
+	@if $(SPARE_CHECK) --def $(METAL_START) $(SPARE_USED) > $(OWN_DIR)/faults/spare_unused.log; then \
+	  echo "spare-cells-fault: the released block passed with the change's spares listed as used"; exit 1; fi
+	@grep -q " is listed as used but keeps every input on " $(OWN_DIR)/faults/spare_unused.log \
+	  || { tail -3 $(OWN_DIR)/faults/spare_unused.log; echo "spare-cells-fault: failed for another reason"; exit 1; }
+	@echo "spare-cells-fault: spares listed as used but still tied are caught"
+endif
 
 # ---------------------------------------------------------------- revision cells
 revision-cells:

@@ -39,13 +39,13 @@ figure = "cells_moved"
 max    = 0
 
 # The nets rerouted are those of the four port gates (three inverter and NOR2 pairs, and an OAI21,
-# INVx2 and NOR2 that drive rd_axi_rready's port directly), the reset net, the taps on the gates'
-# inputs, the four spare groups' tie nets and bit 0's net; the low tie cell's former net and the
-# open output of rd_axi_rready's released buffer have no wire.
+# INVx2 and NOR2 that drive rd_axi_rready's port directly), the reset net and its repeated branch,
+# the taps on the gates' inputs, the four spare groups' tie nets and bit 0's net; the low tie
+# cell's former net and the open output of rd_axi_rready's released buffer have no wire.
 [[goal]]
 figure = "nets_rerouted"
-min    = 21
-max    = 21
+min    = 22
+max    = 22
 
 # ---------------------------------------------------------------- modes
 [[mode]]

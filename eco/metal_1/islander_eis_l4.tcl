@@ -6,7 +6,9 @@
 # Each port buffer moves from its ungated net X onto NOR2(INV(X), rst), so the port reads X and not
 # rst while the other loads stay on X. The inverted X takes pin B, the faster of the two.
 # rst comes from the stage2_n flop's own QN net (net3401), because the branches of its tree near
-# the ports (net3392, u_pass_controller._11_) arrive too late for the output budget.
+# the ports (net3392, u_pass_controller._11_) arrive too late for the output budget. That net
+# reaching the write ports' gates in groups 32 and 33 has a slew of 0.34 ns there, over the 0.32 ns
+# limit, so group 30's spare buffer repeats it for those two.
 # rd_axi_rready and rd_axi_arvalid both lie nearest group 30, so rd_axi_arvalid goes on to
 # group 29.
 
@@ -18,6 +20,10 @@
 # the port itself, and the output buffer keeps its input on X with its output open, because the
 # buffer's delay alone would miss the budget.
 set rewiring {
+  {net     metal1_rst_east}
+  {connect spare_g30_bufx2/A                 net3401}
+  {connect spare_g30_bufx2/Y                 metal1_rst_east}
+
   {net     metal1_rd_axi_rready_outstanding}
   {net     metal1_rd_axi_rready_inverted}
   {connect spare_g30_nor2x1/A                u_core.u_tile_prefetcher._05529_}
@@ -46,7 +52,7 @@ set rewiring {
   {connect spare_g32_invx1/A                 net5121}
   {connect spare_g32_invx1/Y                 metal1_wr_axi_awvalid_inverted}
   {connect spare_g32_nor2x1/B                metal1_wr_axi_awvalid_inverted}
-  {connect spare_g32_nor2x1/A                net3401}
+  {connect spare_g32_nor2x1/A                metal1_rst_east}
   {connect spare_g32_nor2x1/Y                metal1_wr_axi_awvalid_gated}
   {connect output5129/A                      metal1_wr_axi_awvalid_gated}
 
@@ -55,7 +61,7 @@ set rewiring {
   {connect spare_g33_invx1/A                 net5260}
   {connect spare_g33_invx1/Y                 metal1_wr_axi_wvalid_inverted}
   {connect spare_g33_nor2x1/B                metal1_wr_axi_wvalid_inverted}
-  {connect spare_g33_nor2x1/A                net3401}
+  {connect spare_g33_nor2x1/A                metal1_rst_east}
   {connect spare_g33_nor2x1/Y                metal1_wr_axi_wvalid_gated}
   {connect output5268/A                      metal1_wr_axi_wvalid_gated}
 

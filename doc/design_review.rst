@@ -33,6 +33,11 @@ R7-1 to R7-4, and the review of the capability ECO's plan (specification
 section 14 at commit ``b2aafc2``) gave CAP-1 to CAP-7. Release 1.3 was read
 before the base-layer respin of release 2.0, which gave R8-1 to R8-5, and the
 review of the respin's plan (specification section 14) gave RS-1 to RS-5.
+Release 2.0's RTL was then read against the interface and the
+specification, with short simulations against the model, which gave FR-1 to
+FR-3, and the plan of metal revision 1 (specification section 15) was read
+twice in turn, which gave MR-1 to MR-7. R9-1 comes from release 2.0's own
+notes.
 Each finding below gives its failing case, its severity, the fix now in
 the specification or the reason for none, and the bench run, model or layout
 run that covers it. Run names are the testbench's plusargs.
@@ -647,3 +652,103 @@ The findings and their cover are listed below.
        which the floorplan also reads to place the pins.
      - ``make pin-compare`` and ``pin-compare-fault`` (one pin moved) at both
        levels in the release runs.
+   * - FR-1
+     - ``LANES`` 5 or 6, roll 90 degrees, source 96x64, output 97x65, scale
+       1.0. The tile cache issues a group of ``LANES`` samples every cycle,
+       the output stager drains four into 16 slots and nothing holds the
+       issue, so the stager overflows, the packer's word count stops short
+       of 256, the credits fall to 0 and the pass never ends.
+     - serious
+     - The issue hold of MR-1 in release 2.1's RTL patch, generated only above
+       four lanes. The peak is stated as the lesser of
+       ``32 / ceil(32 / LANES)`` and four (specification section 10).
+     - ``make bench-lanes``: registers, workload, abort and warm at five and
+       six lanes with both assertions on (verification section 6.2).
+   * - FR-2
+     - The interface said the readies and valids are low while ``rst_n`` is
+       low. One cycle after ``rst_n`` fell, ``wr_axi_bready`` and
+       ``imu_ready`` were still 1, because the synchronizer asserts the
+       domain's reset two edges later.
+     - moderate
+     - Restated with the edge (MR-3).
+     - The reset-entry check of the clk_reset run.
+   * - FR-3
+     - The register table offered 13-bit sizes with no limit. Beyond 6,144 x
+       4,096 the output is silently wrong, through address and tag.
+     - moderate
+     - The register table gives the limits and the outcome beyond them
+       (interface section 2).
+     - ``more/beyond_width`` in the frame run at both levels (verification
+       section 6.3).
+   * - MR-1
+     - A group reaches the stager's count seven edges after its issue. A
+       hold judged on the stager's own count overflows at six lanes, and one
+       that counts groups in flight falls to about 1.56 samples a cycle.
+     - serious
+     - The tile cache keeps a copy of the stager's occupancy advanced to the
+       issue stage, cleared as the stager is, and an assertion compares it
+       with the stager's count six cycles later (specification section
+       11.7).
+     - ``make bench-lanes`` (3,911 and 3,916 warm, 3,029 and 3,084 on the
+       45 degree strip at five and six lanes) and ``make stager-copy-fault``.
+   * - MR-2
+     - With reads outstanding, ``rst`` rises at E2 but ``rd_axi_rready``,
+       ``rd_axi_arvalid``, ``wr_axi_awvalid`` and ``wr_axi_wvalid`` fall only
+       at E3, so a read beat, an address or a write beat can change hands
+       while the domain is in reset.
+     - serious
+     - The four handshakes gated by ``rst`` at the ports, in metal on spare
+       cells at both levels (specification section 15).
+     - The reset-entry check on the patched RTL and in the gate-level runs of
+       both ECO levels, ``make reset-entry-fault`` on release 2.0's RTL,
+       equivalence of each rewired netlist with the patched RTL.
+   * - MR-3
+     - No synchronized reset can keep the ports low while ``rst_n`` is low:
+       up to E2 the domain works, in release 2.1 too.
+     - serious
+     - The interface (section 6), the specification (section 9) and the
+       integration notes (section 3) state the entry at E2 per domain, what
+       the ports show from then, and that a network reset by the same pin is
+       in reset one edge earlier.
+     - The reset-entry check, written from the restated text.
+   * - MR-4
+     - After a reset of clk alone, reads accepted before E2 still return to
+       a cleared count of outstanding reads, so the gating does not end the
+       read channel's stall.
+     - serious
+     - No fix. The documents keep the rule that software aborts and waits
+       for ``IDLE``, or that ``rst_n`` also resets the network's ports.
+     - The clk_reset run resets the memory model after the window, as the
+       rule requires.
+   * - MR-5
+     - ``ring_out_valid`` has no ready, and gating it changes only which
+       byte ends a packet that the ring reset cuts either way.
+     - minor
+     - Left as released. The interface says what it shows at the ring
+       reset's entry.
+     - The ring_reset run's checks of release 2.0.
+   * - MR-6
+     - The AXI pins are on M5 and a changed net is routed again whole, so a
+       change capped at M4 cannot serve.
+     - minor
+     - The new wires use M1 to M5. The nets routed again lose their old
+       wires on M6 and M7, so ``layers`` keeps V0 and every layer from V7 up.
+     - The ``frozen`` check of both ECO levels.
+   * - MR-7
+     - Held clock wires become special wires without their non-default rule,
+       so a new wire keeps only the LEF's spacing from a clock trunk.
+     - minor
+     - The stage puts blockages bloated by the rule around the held clock
+       shapes while it routes, and measures the least spacing of every new
+       wire to every clock wire, stopping on a shortfall.
+     - ``make metal-clock-spacing`` at both ECO levels and
+       ``metal-clock-spacing-fault`` (nets beside the trunk routed without
+       the keep-outs).
+   * - R9-1
+     - No case drove the held-writes loop to its 40,000-cycle limit, and
+       ``more/lock_held`` reaches its lock wait only at four lanes.
+     - minor
+     - A fault case that slows the reads past the limit. At three lanes the
+       window stops the reads before the slot comes round, which the
+       verification notes explain with what the run asserts there.
+     - ``make held-writes-fault`` (verification section 6.4).

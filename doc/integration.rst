@@ -85,14 +85,30 @@ is low for at least three cycles of that clock. The top must not time them
 against a clock. The block bounds each pin to its first synchronizer stage at
 943 ps itself.
 
+Each domain enters reset at the second edge of its own clock after its pin
+falls (E2), and leaves it at the second edge after the pin rises. Up to E2
+the domain works normally and may take transfers. From E2 until it leaves
+reset, every ready and valid of the clk domain is low (from release 2.1). In
+release 2.0, ``rd_axi_rready``, ``rd_axi_arvalid``, ``wr_axi_awvalid`` and
+``wr_axi_wvalid`` fell one edge later, at the third edge (E3). A memory
+network whose ports are reset by ``rst_n`` as well is in reset from the first
+edge (E1), one ``clk`` edge before the block, so the block lags the network
+by one period of ``clk`` (943 ps). ``ring_out_valid`` falls one edge after
+the ring node enters reset, at E3 of ``ring_clk``, as in every release, so a
+packet that the node was sending leaves cut short. The interface gives each
+port edge by edge (:doc:`interface` section 6).
+
 After ``rst_n`` rises, the block sweeps its tag SRAMs before it accepts a
 pass, and the ring node refuses register accesses until the sweep has ended.
 An AXI master cannot withdraw a transaction that the interconnect has
-accepted. Software sets ``CONTROL.ABORT`` and waits for ``STATUS.IDLE`` before
-it resets ``clk`` alone. Where that is not possible, for example on a watchdog
-reset, ``rst_n`` must also reset the memory network's ports to the block, so
-that no read beat or write response of the old transfers reaches the block
-after its reset.
+accepted. Reads that the network accepted before E2 return their beats to a
+block whose count of outstanding reads has been cleared, and the read channel
+stalls. Software therefore sets ``CONTROL.ABORT`` and waits for
+``STATUS.IDLE`` before it resets ``clk`` alone. Where that is not possible,
+for example on a watchdog reset, ``rst_n`` must also reset the memory
+network's ports to the block, so that no read beat or write response of the
+old transfers reaches the block after its reset. Release 2.1 does not change
+this rule.
 
 A reset of ``ring_clk`` alone keeps the clk registers. An access that was under
 way when the ring reset came may have taken effect without an answer, so
@@ -377,7 +393,8 @@ levels (section 12). What changed against release 1.2 is listed below.
 =====================  =============================================================
 view                   against release 1.2
 =====================  =============================================================
-LEF abstract           unchanged, byte for byte, at both levels
+LEF abstract           the same pins, shapes and obstructions, with the supply pins
+                       first in the file, byte for byte, at both levels
 constraints            unchanged (``func.sdc``, ``shift.sdc``, ``func_views.sdc``)
 Liberty, SS and FF     new files. The area grows by 2.58 um2 (base) and 2.35 um2
                        (derivative). No arc moved by more than 0.43 ps (base) and
@@ -438,11 +455,56 @@ connections, takes every new view and balances its clock tree again.
 
 The spare flops are on no scan chain, so scan test does not cover them, in
 use or not (specification section 14.3). A metal-only revision of release
-2.0 would change only the metal layers and step bits 3:0 of ``ID``. The
-trial of such a change, metal revision 1 on the base with ``ID`` 0x45495321
-(``runs/metal_1_trial.rst``), is not a release.
+2.0 changes only the metal layers and steps bits 3:0 of ``ID``. Release 2.1
+is the first such revision (section 13). The trial of the metal-only stage,
+on the base (``runs/metal_1_trial.rst``), is not a release.
 
 Release 1.3's ECO levels, with their patches, ECO stage, configurations and
 views, have left main. Release 1.3 builds from its commit by
 ``git checkout b2aafc2`` and then ``make signoff ECO=capability`` with the
 arguments that its release record gives (``runs/release_1_3.rst``).
+
+13 Release 2.1: metal revision 1
+================================
+
+Release 2.1 is metal revision 1 of both levels, made in the metal layers
+alone on the base layers of release 2.0 (specification section 15). ``ID``
+reads 0x45495321 at both levels, and ``CAPABILITY`` reads the lane count as
+before. ``rd_axi_rready``, ``rd_axi_arvalid``, ``wr_axi_awvalid`` and
+``wr_axi_wvalid`` are gated by the clk domain's reset, so every ready and
+valid of the domain is low from its entry into reset (section 3). The gates
+are spare cells (specification section 15.2). At four lanes
+``rd_axi_rready`` is driven by a spare INVx2 in place of its released output
+buffer. No cell is added, removed, resized or moved, and every net that the
+change does not touch keeps its wires.
+
+The released blocks are the ECO levels ``islander_eis_metal1`` and
+``islander_eis_l4_metal1``, whose top module and GDS cell keep the names
+``islander_eis`` and ``islander_eis_l4``. What changes against release 2.0
+is listed below.
+
+=====================  =============================================================
+view                   against release 2.0
+=====================  =============================================================
+GDS                    new file, the same cell name and outline, with the base layers
+                       of release 2.0
+LEF abstract           the same pins, shapes and obstructions, with the supply pins
+                       first in the file
+constraints            unchanged (``func.sdc``, ``shift.sdc``, ``func_views.sdc``)
+Liberty, SS and FF     new files, in which the output arcs of the four gated ports
+                       take their gates and wires
+netlist                new file, with nine spare cells joined (ten at four lanes)
+                       and bit 0 of the metal revision on its high tie cell
+SPEF                   new file
+=====================  =============================================================
+
+The pins, pin order and outline are those of release 2.0, and so are the
+ports, modes, port budgets and register map except ``ID``. The clock tree
+and its wires are held, so the clock insertion of each level is that of
+release 2.0, every sink within 1 ps of release 2.0's by ``make
+clock-compare``, and its clock reports stand (``runs/clock_report.rst`` and
+``runs/islander_eis_l4/clock_report.rst``). A top that moves from release
+2.0 to 2.1 therefore keeps its floorplan, pin connections and clock balance,
+and takes the new Liberty, netlist, extraction and GDS. The rule of section
+3 on a reset of ``clk`` alone is unchanged.
+

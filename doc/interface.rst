@@ -89,24 +89,27 @@ into a shadow copy when ``CONTROL.START`` is accepted, so a write during a pass
 changes the register but not the pass. Bits that the table does not name read
 as zero and ignore writes. Indices 24 to 31 read as zero, and writes to them
 are accepted and ignored, as are writes to the read-only registers. The
-register map below is that of release 2.0, and the column "release" gives the
+register map below is that of release 2.1, and the column "release" gives the
 release in which each register appeared.
 
 =====  ================  ====  =======  ==========  ===================================================
 index  name              type  release  reset       fields
 =====  ================  ====  =======  ==========  ===================================================
-0      ID                RO    1.0      0x45495320  bits 31:8 the block code 0x454953, bits 7:4 the
+0      ID                RO    1.0      0x45495321  bits 31:8 the block code 0x454953, bits 7:4 the
                                                     base-layer revision, bits 3:0 the metal revision
 1      CONTROL           WO    1.0      0           bit 0 START, bit 1 ABORT (write 1 to act)
 2      STATUS            RO,   1.0      0x02        bit 0 BUSY, bit 1 SWEEP, bit 2 ABORTING, bit 3 DONE,
                          W1C                        bit 4 RD_ERROR, bit 5 WR_ERROR, bit 6 IDLE,
                                                     bit 7 ABORTED
 3      SRC_BASE          RW    1.0      0           byte address; bits 3:0 read as zero
-4      SRC_PITCH         RW    1.0      0           bytes from row to row; bits 3:0 read as zero
-5      SRC_SIZE          RW    1.0      0           bits 12:0 width W, bits 28:16 height H
+4      SRC_PITCH         RW    1.0      0           bytes from row to row, any multiple of 16; bits
+                                                    3:0 read as zero
+5      SRC_SIZE          RW    1.0      0           bits 12:0 width W, at most 6,144; bits 28:16
+                                                    height H, at most 4,096
 6      DST_BASE          RW    1.0      0           byte address, a multiple of 128; bits 3:0 read as zero
 7      DST_PITCH         RW    1.0      0           bytes row to row, a multiple of 128; bits 3:0 read as zero
-8      DST_SIZE          RW    1.0      0           bits 12:0 width OW, bits 28:16 height OH
+8      DST_SIZE          RW    1.0      0           bits 12:0 width OW, bits 28:16 height OH, each
+                                                    0 to 8,191 (the whole field)
 9      PLANE             RW    1.0      0           bits 1:0, 0 for Y, 1 for Cb, 2 for Cr
 10     SCALE             RW    1.0      0x10000     bits 16:0, unsigned Q.16
 11     CENTER_X          RW    1.0      0           signed Q.16, 0 to 2^29 - 1
@@ -125,11 +128,25 @@ index  name              type  release  reset       fields
                                                     4 at islander_eis_l4; other bits zero
 =====  ================  ====  =======  ==========  ===================================================
 
-``ID`` reads 0x45495320 at both levels of release 2.0. Its metal revision is
+The source plane is at most 6,144 samples wide and 4,096 high, because the
+read address and the tag hold nine bits of each tile index
+(:doc:`specification` section 5.1). The output plane may take the whole
+13-bit field of ``DST_SIZE`` in each axis, and a width or height of zero
+gives a pass with no transfers. Source and destination addresses are formed
+modulo 2^32.
+
+A larger source plane is accepted without an error and gives a wrong image.
+Columns at 6,144 and above read the column 6,144 lower, and rows at 4,096
+and above the row 4,096 lower, through both the read address and the tag.
+The tile row that holds the plane's last row is also found modulo 4,096, so
+at a height of 4,100 tile row 0 fetches only its first four rows. The pass
+still ends with ``DONE``, and no AXI protocol error is made.
+
+``ID`` reads 0x45495321 at both levels of release 2.1. Its metal revision is
 stepped by a change of the metal layers alone, and its base-layer revision by
-a new layout (:doc:`specification` section 14). Releases before 2.0 used bits
-7:0 as one revision number. Each value of ``ID``, with the release in which
-it appeared, is given below.
+a new layout (:doc:`specification` sections 14 and 15). Releases before 2.0
+used bits 7:0 as one revision number. Each value of ``ID``, with the release
+in which it appeared, is given below.
 
 =======  ==========  =========================================================
 release  ID          meaning
@@ -137,6 +154,7 @@ release  ID          meaning
 1.0      0x45495301  revision 1 in bits 7:0, also read by releases 1.1 and 1.2
 1.3      0x45495302  revision 2 in bits 7:0, with ``CAPABILITY`` at index 23
 2.0      0x45495320  base-layer revision 2, metal revision 0
+2.1      0x45495321  base-layer revision 2, metal revision 1
 =======  ==========  =========================================================
 
 Software checks the block code in bits 31:8 and then reads bits 7:4. A value
@@ -261,7 +279,7 @@ out of reset.
 Each read is one beat of 16 bytes (``arlen`` 0, ``arsize`` 4), with ``arid``
 0, so the interconnect returns the beats in order. At most 64 reads are
 outstanding. Reads are issued tile by tile, tile rows in order, along the
-path of the output groups. ``rd_axi_rready`` is low during reset, while no read is
+path of the output groups. ``rd_axi_rready`` is low in reset (section 6), while no read is
 outstanding, and while the fill path is full. A read beat with a response other than OKAY is written to
 the cache like any other and sets ``STATUS.RD_ERROR``.
 
@@ -273,7 +291,7 @@ Each output tile row inside the output plane is one burst of one to four beats
 or with its first data beat, and data beats follow in burst order with no
 other burst's beats between them. Bursts are issued in tile order, and rows in
 order inside a tile. At most 16 bursts are outstanding without a write
-response. Bytes outside the strobes carry undefined data. ``wr_axi_bready`` is high except during reset.
+response. Bytes outside the strobes carry undefined data. ``wr_axi_bready`` is high except in reset (section 6).
 
 5.3 Abort
 ---------
@@ -289,20 +307,48 @@ write response is taken and discarded. The block then clears ``BUSY`` and
 6 Resets
 ========
 
+Both reset pins are active low and asynchronous. Each passes a two-flop
+synchronizer in its own clock domain, so a domain enters reset at the second
+edge of its own clock after its pin falls and leaves it at the second edge
+after the pin rises. In this section E1, E2 and E3 are the first three edges
+of the domain's clock after its pin falls, and R2 is the second edge after the
+pin rises. Up to E2 the domain works normally, and a transfer sampled at E2
+or earlier completes. Its registers take the reset at the edges from E3 to R2.
+
 6.1 Reset of clk
 ----------------
 
-While ``rst_n`` is low, and for two cycles of ``clk`` after it rises, the clk
-domain is in reset. ``imu_ready``, ``rd_axi_rready`` and ``wr_axi_bready`` are
-low, ``rd_axi_arvalid``, ``wr_axi_awvalid`` and ``wr_axi_wvalid`` are low, and
-ring accesses are refused. A reset of clk stops the pass, empties every buffer,
-restarts the roll estimator from its next beat, returns the registers to their
-reset values and then sweeps the tags (``STATUS.SWEEP`` for 64 cycles).
+The clk domain and its ports through a reset are given below.
+
+==============  ===========================================================
+interval        clk domain and ports
+==============  ===========================================================
+up to E2        normal operation, and every channel may transfer
+E2 to E3        in reset, every ready and valid low, ring accesses refused
+E3 to R2        registers at their reset values, ports as from E2
+after R2        out of reset, ``imu_ready`` and ``wr_axi_bready`` high, and
+                the tag sweep starts
+==============  ===========================================================
+
+Every ready and valid of the clk domain is low from E2 in release 2.1. In
+release 2.0, ``rd_axi_rready``, ``rd_axi_arvalid``, ``wr_axi_awvalid`` and
+``wr_axi_wvalid`` fell one edge later, at E3, so a transfer on one of those
+channels could change hands at E3 while the domain was in reset. A memory
+network whose ports are reset by the same pin is in reset from E1, one clk
+edge before the block, so the block lags it by one period of ``clk`` (943 ps
+at the nominal clock).
+
+A reset of clk stops the pass, empties every buffer, restarts the roll
+estimator from its next beat, returns the registers to their reset values and
+then sweeps the tags (``STATUS.SWEEP`` for 64 cycles).
 
 A reset of clk alone cannot recall AXI transactions that the interconnect has
-accepted. Software aborts and waits for ``IDLE`` before it resets clk alone.
-Where that is not possible, ``rst_n`` must also reset the memory network's
-ports to the block.
+accepted. The beats of reads accepted before E2 return to a block whose count
+of outstanding reads has been cleared, so ``rd_axi_rready`` stays low and the
+read channel stalls until the next pass's reads take the stale beats for
+their own. Software therefore aborts and waits for ``IDLE`` before it resets
+clk alone. Where that is not possible, ``rst_n`` must also reset the memory
+network's ports to the block. Release 2.1 does not change this rule.
 
 The clk domain's reset is passed to the ring node, which refuses every access
 while the clk domain is in reset and for at least three ``ring_clk`` periods
@@ -316,10 +362,17 @@ that reset, since the reset has undone it.
 6.2 Reset of ring_clk
 ---------------------
 
-While ``ring_rst_n`` is low, and for two cycles of ``ring_clk`` after it rises,
-the ring node is in reset. ``ring_out_valid`` is low, and a packet that the
-node holds is dropped. The clk registers keep their values. An access whose
-request had reached the clk side may have taken effect without a response, so
-software reads back what it wrote after a ring reset. After its reset the node
-ignores ``ring_in_valid`` until it has seen it low, so the tail of a packet that
-was cut by the reset is never taken as a new packet.
+The ring node is in reset from E2 to R2 of ``ring_clk``. ``ring_out_valid``
+and ``ring_out_data`` are decoded from the node's state register, which takes
+the reset at E3, and are not gated by the reset. From E2 to E3 they
+therefore show the state that the node took at E2. If the node is sending a
+packet, ``ring_out_valid`` stays high for that cycle with the packet's next
+byte on ``ring_out_data``, and it falls at E3. The packet leaves cut short,
+and a node of this design drops it (section 3.2). This is the behaviour of
+every release, and release 2.1 does not change it.
+
+A packet that the node holds is dropped. The clk registers keep their values.
+An access whose request had reached the clk side may have taken effect without
+a response, so software reads back what it wrote after a ring reset. After its
+reset the node ignores ``ring_in_valid`` until it has seen it low, so the tail
+of a packet that was cut by the reset is never taken as a new packet.

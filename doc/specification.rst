@@ -269,9 +269,10 @@ A source tile is 12 by 8 samples, one beat for each tile row. Sample ``(x, y)``
 lies in tile ``tx = x div 12``, ``ty = y div 8``. The beat of tile row ``r`` of
 tile ``(tx, ty)`` is read from byte address
 ``SRC_BASE + (8*ty + r) * SRC_PITCH + 16*tx``. The frame is therefore limited
-to 6,144 by 4,096 samples. Rows at or beyond the plane height are never read,
-and the lanes mask them to zero. Tiles that lie wholly beyond the plane's width
-are never read.
+to 6,144 by 4,096 samples, and a larger one gives a wrong image without an
+error (:doc:`interface` section 2). Rows at or beyond the plane height are
+never read, and the lanes mask them to zero. Tiles that lie wholly beyond the
+plane's width are never read.
 
 5.2 Banks
 ---------
@@ -445,20 +446,36 @@ the register crossing for a difference of trees.
 =======
 
 Both resets are active low and asynchronous at the pins. Each passes through a
-two-flop synchronizer in its own domain, and the logic uses synchronous resets,
-because the kit has no scan flop with an asynchronous reset. What each reset
-does on its own, and what the ports show during reset, is stated in
-:doc:`interface`.
+two-flop synchronizer in its own domain (``reset_sync``), and the logic uses
+synchronous resets, because the kit has no scan flop with an asynchronous
+reset. The synchronizer's output ``rst`` rises after the second edge of the
+domain's clock after the pin falls (E2) and falls after the second edge after
+the pin rises. The registers take the reset at every edge at which ``rst`` is
+high, the first of them E3, so an output driven from registers keeps its
+value until E3. Up to E2 the domain works normally.
+
+From release 2.1 the four readies and valids of the clk domain that are
+driven from registers are ANDed with the inverse of ``rst`` at the top, at
+the port alone:
+``rd_axi_rready`` and ``rd_axi_arvalid`` of ``source_reader``, and
+``wr_axi_awvalid`` and ``wr_axi_wvalid`` of ``output_packer``.
+``imu_ready`` and ``wr_axi_bready`` are gated by ``rst`` inside their units in
+every release. The units keep the ungated signals, so no handshake inside the
+block changes. Every ready and valid of the clk domain is therefore low from
+E2 until ``rst`` falls. ``ring_out_valid`` is not gated, and falls at E3 of
+``ring_clk`` as in every release. What each reset does on its own, and what
+the ports show from edge to edge, are stated in :doc:`interface` section 6.
 
 10 Sizing
 =========
 
 ``LANES`` sets the size. It lies between 3 and 6 and was planned at 4, which
 gives a peak rate of four output samples a cycle. A row of 32 outputs takes
-``ceil(32 / LANES)`` groups, so the peak rate is ``32 / ceil(32 / LANES)``
-samples a cycle, at most four (2.91 at three lanes). The
-first synthesis, counted by unit with the hierarchy kept, sets ``LANES`` to come
-nearest 50,000 cells.
+``ceil(32 / LANES)`` groups, and each output buffer takes at most four
+samples a cycle (section 11.7), so the peak rate is the lesser of
+``32 / ceil(32 / LANES)`` and four samples a cycle. It is 2.91 at three lanes
+and four at four lanes and above. The first synthesis, counted by unit with
+the hierarchy kept, sets ``LANES`` to come nearest 50,000 cells.
 
 The first synthesis of the whole RTL counted 59,175 cells at four lanes and
 54,220 at three, both before scan (``make synth``, SS libraries, registers
@@ -487,6 +504,18 @@ table (3,200 bits), the 16-entry roll history, and the prefetcher's lock table
 of 256 slots with 12 bits each are all needed, and every register of the kit
 costs a flop and an inverter, since the kit's flop has only an inverted
 output.
+
+The released levels have three and four lanes. At five or six lanes a group
+carries more samples than the packer drains in a cycle, and the tile cache
+holds the issue of groups by a copy of the output stager's occupancy
+(section 11.7). In release 2.0 nothing held the issue, so the stager
+overflowed its 16 slots and the pass never ended (FR-1). The copy is added
+by release 2.1's RTL patch (section 15.4) and is generated only where
+``LANES`` exceeds four, so the three- and four-lane logic is unchanged.
+Five and six lanes are not laid out, and their cell counts come from a
+synthesis of the patched RTL at each lane count, with the settings above:
+66,072 cells with 15,884 registers at five lanes and 72,326 with 16,495 at
+six, before scan. The copy adds eight registers at each.
 
 11 Unit interfaces
 ==================
@@ -608,11 +637,22 @@ the first group of each tile and gets one back on each ``buffer_release``
 pulse, which the packer gives when it has read a buffer out. ``pass_done`` is a
 pulse after the write response of the pass's last burst. ``buffer_release``
 comes one cycle after the last word of the tile's last row inside the plane is
-read. One write port per buffer takes at most four samples a cycle, so at five
-or six lanes the tile cache must leave ``8 - ceil(32 / LANES)`` cycles without
-``in_valid`` after the last group of each output row (one at five lanes, two at
-six), and the peak rate is then four samples a cycle. ``idle`` is high when
-no burst is open or awaiting its response.
+read. ``idle`` is high when no burst is open or awaiting its response.
+
+One write port per buffer takes at most four samples a cycle. The packer's
+output stager gathers the lanes' samples into 4-sample words, in 8 slots at
+three lanes and in 16 slots at five or six, and drains one word in every
+cycle in which it holds at least four samples. At four lanes each group is
+one word and there is no stager. At five or six lanes a group carries more
+than four samples, so from release 2.1 the tile cache keeps a copy of the
+stager's occupancy advanced to the issue stage (FR-1, MR-1). The copy gains
+each group's sample count at issue, ``LANES`` or, in the last group of a
+row, the row's tail of ``32 - LANES * (ceil(32 / LANES) - 1)`` samples. It
+loses four in every cycle in which it holds at least four. A group issues
+only while the copy after this cycle's drain, plus the group, fits in 16
+slots. The copy is cleared when the stager is, and an assertion compares it
+with the stager's count six cycles later. It is generated only where
+``LANES`` exceeds four.
 
 12 Floorplan and power
 ======================
@@ -1067,5 +1107,122 @@ change. The changed nets are routed with the wires of every other net held
 as special wires. The stage then writes a database, the GDS and the views.
 
 The trial of the stage is metal revision 1 on the base, which reads ``ID``
-0x45495321. Its record is ``runs/metal_1_trial.rst``. It is built only by
-``make metal-trial`` and is not a level of the design.
+0x45495321. Its record is ``runs/metal_1_trial.rst``. It was built only by
+``make metal-trial``, which left main with release 2.1 and stays in commit
+``a2bd530``, and it is not a level of the design. Release 2.1 is made
+by the same stage at both levels (section 15).
+
+15 Metal revision 1 (release 2.1)
+=================================
+
+Release 2.1 is metal revision 1 of both levels, made on the base layers of
+release 2.0 by the metal-only stage of section 14.4. It gates four AXI port
+outputs of the clk domain with the domain's reset, so that every ready and
+valid of the domain is low from its entry into reset (findings MR-2 and
+MR-3), and it steps the metal revision.
+
+15.1 Function
+-------------
+
+``rd_axi_rready``, ``rd_axi_arvalid``, ``wr_axi_awvalid`` and
+``wr_axi_wvalid`` are driven from registers, which take the reset only at
+E3, one edge after the clk domain has entered reset at E2 (section 9). A
+transfer on the read address, read data, write address or write data channel
+could therefore change hands at E3 while the domain was in reset. Release 2.1
+ANDs each of the four with the inverse of ``rst`` at the port. The source
+reader and the packer keep the ungated signals, so their counts and their
+handshakes inside the block are those of release 2.0. The function changes as
+below.
+
+=============================  ======================  ======================
+item                           release 2.0             release 2.1
+=============================  ======================  ======================
+``ID``                         0x45495320              0x45495321
+metal revision, bits 3:0       0                       1
+the four ports, in reset       low from E3             low from E2
+``CAPABILITY``                 3 or 4                  unchanged
+=============================  ======================  ======================
+
+Bit 0 of the metal revision moves from its low to its high tie cell, so
+``ID`` reads 0x45495321 at both levels. ``ring_out_valid`` is not gated, and
+the stall of the read channel after a reset of clk alone is not fixed, so
+software still aborts and waits for ``IDLE`` first, or ``rst_n`` also resets
+the network's ports (:doc:`interface` section 6).
+
+15.2 Change in metal
+--------------------
+
+Each of the four ports is driven from its released output buffer. At
+``rd_axi_arvalid``, ``wr_axi_awvalid`` and ``wr_axi_wvalid`` a spare
+inverter takes the ungated signal and a spare NOR2 takes the inverter's
+output and ``rst``, and the NOR2 drives the output buffer in place of the
+ungated net, whose other loads stay on it. ``rd_axi_rready`` leaves the
+least slack, and an inverter in front of its gate would miss the output
+budget at four lanes. Its driver is an OA21 of two late terms and the early
+flag of outstanding reads, whose complement is at hand, so the gate is built
+again beside it from the same inputs. A NOR2 of the flag's complement and
+``rst`` gives the flag ANDed with ``~rst``, an OAI21 of the two late terms
+and that product gives the gated signal's complement, and an INVx2 restores
+it. The INVx2 drives the output buffer at the base. At four lanes it drives
+the port itself, and the released buffer keeps its input with its output
+open, because the buffer's delay would miss the budget. Bit 0 of the metal
+revision moves from ``u_bit0_low`` to ``u_bit0_high`` as section 14.2 gives.
+The cells of the change are listed below, all from the spare groups of
+section 14.3 (``eco/metal_1/LEVEL.tcl`` names each one).
+
+==========================  ================================================
+cells                       use
+==========================  ================================================
+three spare inverters       invert the ungated ``rd_axi_arvalid``,
+                            ``wr_axi_awvalid`` and ``wr_axi_wvalid``
+four spare NOR2x1           three take an inverted signal and ``rst`` and
+                            drive a port's output buffer, and one takes the
+                            outstanding flag's complement and ``rst``
+one spare OAI21x1           the complement of the gated ``rd_axi_rready``
+one spare INVx2             drives ``rd_axi_rready``'s buffer (base) or port
+                            (four lanes)
+one spare BUFx2             four lanes only: repeats ``rst`` for the write
+                            ports' gates, whose wire from the reset flop
+                            would otherwise exceed the slew limit
+``u_bit0_high``             drives bit 0 of the metal revision
+==========================  ================================================
+
+Nothing else in the layout moves. No cell is added, removed, resized or
+moved, and the fill and every base layer are those of release 2.0. The new
+wires use M1 to M5 and V1 to V4. Every net whose pins change is routed again
+whole, so the few of them that crossed M6 or M7 lose those wires, while
+every other net keeps its wires exactly. Every new wire keeps the
+non-default spacing of the clock trunks. The four output paths meet their
+port budgets at SS and FF, with the figures of ``runs/eco_2_metal_1.rst``.
+
+15.3 ECO levels
+---------------
+
+Release 2.1 is built as the ECO levels ``islander_eis_metal1`` and
+``islander_eis_l4_metal1``, each from the routed database of its release 2.0
+level. The top module and the GDS cell keep the level's name
+(``islander_eis`` and ``islander_eis_l4``), so the SoC places the same cell.
+The frozen RTL, testbench, case data and design descriptions of release 2.0
+are not edited.
+
+The RTL and bench change is held in ``eco/metal_1/`` as two patches, which
+make applies in name order to a copy of ``rtl/`` and ``tb/`` in the ECO
+level's build folder. ``1_rtl.patch`` changes the RTL alone, with the four
+gates at the top (``rtl/islander_eis.sv``) and bit 0 in ``revision_cells``,
+and ``2_bench.patch`` changes the testbench alone. A hunk that does not
+apply exactly, without fuzz or offset, stops the build. The patched copy is
+synthesized as the reference of the equivalence check, which proves the
+changed layout against it.
+
+Each ECO level is judged against its release 2.0 routed block. Its ports,
+pins, pin order, outline, placement, clock tree and base layers must be
+those of release 2.0, and only the nets of the change may be routed anew.
+
+15.4 Lane range in the patch
+----------------------------
+
+``1_rtl.patch`` also carries the fix of the lane range (FR-1, MR-1), the
+copy of the stager's occupancy in the tile cache (section 11.7). It is
+generated only where ``LANES`` exceeds four, so it adds no logic at three or
+four lanes, and it is in neither ECO level's netlist or layout. It reaches a
+layout only with a level of five or six lanes.

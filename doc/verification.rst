@@ -253,8 +253,8 @@ bench's ``+cases`` argument and ``tests/cases/reach_other_data.sed``) and
 passes only when each assertion then fails with its own message. It sees all
 three fail at both levels. At the base ``more/lock_held`` takes the data of
 ``rot090``, whose every tile is read while writes are held, so only the stop
-of the reads fails there. No case makes the reads run past the loop's limit,
-so that branch of the check is not seen to fail.
+of the reads fails there. The loop's limit is seen to fail in release 2.1's
+bench (section 6.5).
 
 
 5.5 Recorded figures
@@ -273,3 +273,126 @@ branches covered                98.52%               98.49%
 mutants, general draw           27 of 30             30 of 30
 mutants, control logic          20 of 20             20 of 20
 ==============================  ===================  ===================
+
+6 Release 2.1
+=============
+
+Release 2.1 changes the bench by ``eco/metal_1/2_bench.patch``, which make
+applies with the RTL patch to a copy (specification section 15.3). The
+frozen bench of release 2.0 is not edited. The patched bench keeps twelve
+runs, and the checks below were added inside them. Its register runs expect
+``ID`` 0x45495321 at both levels.
+
+6.1 Reset entry
+---------------
+
+The clk_reset run waits until 32 reads are outstanding and a 3-beat write
+burst is partly sent, then drives ``rst_n`` low for 100 edges of ``clk``, changing it a
+quarter period after an edge. The memory and IMU models stay
+out of reset and go on offering read beats, write readiness, write responses
+and an IMU beat. At every edge from E3, the first edge at which a transfer
+belongs to the domain in reset, through the second edge after ``rst_n``
+rises, the run checks the AR, R, AW, W, B and IMU channels and fails with
+"reset entry: CHANNEL transfer at the clk edge N" on any handshake. It also
+fails with "not reached" if the ports were idle at the reset or the models
+offered no beat during it. After the window the memory model alone is reset
+for one edge, as ``rst_n`` would reset the network's ports, and the run goes
+on with an access in the first cycle after the reset.
+
+The ring_reset run now resets ``ring_clk`` once 8 reads are outstanding and
+fails unless the clk ports took transfers while ``ring_rst_n`` was low, as
+the interface states for a ring reset alone. It saw 18 edges with a
+transfer. ``ring_out_valid`` keeps the checks of release 2.0.
+
+The fault cases run the patched bench on other inputs and pass only when it
+fails with the expected message.
+
+==========================  =================================================  ====================================
+target                      input                                              result
+==========================  =================================================  ====================================
+``reset-entry-fault``       release 2.0's RTL                                  base: AW and W transfers at edge 3;
+                                                                               four lanes: R, AW and W at edge 3
+``ring-reset-fault``        ring resets sent before the pass reaches the AXI   "the clk ports took no transfer"
+                            ports (``tests/cases/ring_reset_before_traffic``)
+==========================  =================================================  ====================================
+
+On the patched RTL the clk_reset run checked 100 edges with no transfer at
+both levels.
+
+6.2 Five and six lanes
+----------------------
+
+The patched bench builds the base top with ``LANES`` 5 or 6 (define
+``BENCH_LANES``) on cases generated at that lane count
+(``tests/cases/l5``, ``tests/cases/l6``, ``make cases-check-l5`` and
+``-l6``). ``make bench-lanes`` runs registers, workload, abort and warm at
+each, in about 5 s a lane count, with both assertions on: the stager's
+``no_overflow`` and ``stager_copy_ahead``, which compares the tile cache's
+copy with the stager's count six cycles later outside the six cycles after a
+pass start. On release 2.0's RTL every run failed on ``no_overflow``. The
+rates measured on the patched RTL are below, in samples per 1,000 cycles.
+
+=========  ========  ========  ========  ========
+run        3 lanes   4 lanes   5 lanes   6 lanes
+=========  ========  ========  ========  ========
+warm       2,902     3,916     3,911     3,916
+workload   2,335     2,930     3,029     3,084
+=========  ========  ========  ========  ========
+
+``make stager-copy-fault`` compares the copy one cycle early and passes only
+when the five-lane workload run then stops on ``stager_copy_ahead``. The
+other eight runs were run once at five and six lanes outside CI. They pass
+except stress, which fails at both on the reach assertion of
+``more/window_row128``, a case written for the prefetch timing at four
+lanes. No case has been written for that condition at five or six lanes.
+Nothing at five or six lanes was run in four states or on a netlist.
+
+6.3 Frame limits
+----------------
+
+``more/beyond_width`` (frame run, both levels) reads a source 6,216 samples
+wide and 16 high into a 48 by 16 output across column 6,144. The generator
+models the aliasing that the interface states: source columns at 6,144 and
+above take the data of the column 6,144 lower, and their reads go to the
+wrapped addresses. The pass ends, the AXI checkers find no error, and the
+read list, bursts and output match the model at both levels.
+
+6.4 Held-writes loop
+--------------------
+
+``make held-writes-fault`` slows the read beats to one in 300 cycles while
+the writes of ``more/window_row128`` are held, and passes only when the stress
+run fails with "reads went on for 40000 cycles of held writes". It does at
+both levels.
+
+At three lanes an output row takes 11 groups, so the one-strip pass of
+``more/lock_held`` has 2,112 groups. With writes held the lanes stop at the
+first group of the third output tile (group 704), and the prefetcher's window
+reaches 1,024 groups further, to group 1,728. The slot of (5, 8) comes round
+only after that, so the window stops the reads before any locked slot is
+met, and no case at three lanes reaches the lock wait with this geometry.
+At the base the run asserts that the reads stop within the loop's limit,
+that fewer tiles are read while writes are held than the pass fetches, and
+that the pass is then right in full.
+
+6.5 Recorded figures
+--------------------
+
+The whole recorded sign-offs of the ECO levels (``runs/eco_2_metal_1.rst``)
+gave the figures below on the patched RTL and bench. Every run of the bench
+also passed on the synthesized and the rewired routed netlists at both
+levels (24 of 24 gate-level runs), the clk_reset run's reset-entry check
+included.
+
+==============================  =========================  =========================
+figure                          ``islander_eis_metal1``    ``islander_eis_l4_metal1``
+==============================  =========================  =========================
+lines covered                   99.17%                     99.16%
+branches covered                98.52%                     98.49%
+mutants, general draw           27 of 30                   30 of 30
+mutants, control logic          20 of 20                   20 of 20
+==============================  =========================  =========================
+
+The base's survivors are mutants 17, 21 and 25 of section 2, as in release
+2.0.
+

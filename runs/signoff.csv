@@ -39,3 +39,43 @@ islander_eis_l4,setup_slack_ns,0.032119
 islander_eis_l4,synth_cells,59802
 islander_eis_l4,timed_endpoints,65602
 islander_eis_l4,wire_length_um,587736
+islander_eis_l4_metal1,bench_cycles,5592
+islander_eis_l4_metal1,bench_idle_end_ns,14022
+islander_eis_l4_metal1,bench_idle_start_ns,8358
+islander_eis_l4_metal1,bench_load_end_ns,8162
+islander_eis_l4_metal1,bench_load_start_ns,2889
+islander_eis_l4_metal1,bench_strip45_samples_per_kcycle,2930
+islander_eis_l4_metal1,bench_warm_samples_per_kcycle,3916
+islander_eis_l4_metal1,cell_area_um2,11149.1
+islander_eis_l4_metal1,core_area_um2,43419.4
+islander_eis_l4_metal1,die_area_um2,45275.6
+islander_eis_l4_metal1,excepted_endpoints,160
+islander_eis_l4_metal1,exceptions,10
+islander_eis_l4_metal1,hold_slack_ns,0.00227
+islander_eis_l4_metal1,max_delays_ns,0.943
+islander_eis_l4_metal1,period_ns,0.943
+islander_eis_l4_metal1,power_mw,92.2391
+islander_eis_l4_metal1,setup_slack_ns,0.03212
+islander_eis_l4_metal1,synth_cells,59501
+islander_eis_l4_metal1,timed_endpoints,65602
+islander_eis_l4_metal1,wire_length_um,588088
+islander_eis_metal1,bench_cycles,7015
+islander_eis_metal1,bench_idle_end_ns,15362
+islander_eis_metal1,bench_idle_start_ns,9698
+islander_eis_metal1,bench_load_end_ns,9505
+islander_eis_metal1,bench_load_start_ns,2889
+islander_eis_metal1,bench_strip45_samples_per_kcycle,2335
+islander_eis_metal1,bench_warm_samples_per_kcycle,2902
+islander_eis_metal1,cell_area_um2,10317.9
+islander_eis_metal1,core_area_um2,41921.2
+islander_eis_metal1,die_area_um2,43745.5
+islander_eis_metal1,excepted_endpoints,160
+islander_eis_metal1,exceptions,10
+islander_eis_metal1,hold_slack_ns,0.00194
+islander_eis_metal1,max_delays_ns,0.943
+islander_eis_metal1,period_ns,0.943
+islander_eis_metal1,power_mw,95.5135
+islander_eis_metal1,setup_slack_ns,0.039952
+islander_eis_metal1,synth_cells,54541
+islander_eis_metal1,timed_endpoints,63546
+islander_eis_metal1,wire_length_um,522732

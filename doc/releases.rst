@@ -18,8 +18,10 @@ The RTL was frozen at commit ``c58d378`` (2026-12-21), and releases 1.0 to
 1.3 are built from that RTL. Release 1.3 changed each released block by an
 ECO: a patch that make applied to a copy of the RTL, and a layout stage on
 the released block's routed database. Release 2.0 is a new base-layer
-revision, whose RTL holds that change and which is laid out anew. A later
-fix may be made in metal alone on its routed database.
+revision, whose RTL holds that change and which is laid out anew. Release
+2.1 is metal revision 1 on release 2.0's base layers, made in metal alone on
+its routed databases, with its RTL change as a patch applied to a copy, so
+that make still rebuilds release 2.0 from its frozen RTL and scripts.
 
 A release that main no longer builds is built from its commit: check out the
 commit named in the table and run the release run's commands given in its
@@ -35,7 +37,8 @@ The table lists every release, newest first.
 =======  ===========  ============  ==========================  ==========
 release  built        record        run record                  date
 =======  ===========  ============  ==========================  ==========
-2.0      ``49ef6e8``  see below     ``runs/release_2_0.rst``    2026-12-22
+2.1      ``806b4a3``  see below     ``runs/release_2_1.rst``    2026-12-23
+2.0      ``49ef6e8``  ``a2bd530``   ``runs/release_2_0.rst``    2026-12-22
 1.3      ``b2aafc2``  ``f69d41e``   ``runs/release_1_3.rst``    2026-12-22
 1.2      ``2592902``  ``e591c4f``   ``runs/release_1_2.rst``    2026-12-22
 1.1      ``6978294``  ``c7feed3``   ``runs/release_1_1.rst``    2026-12-22
@@ -43,13 +46,32 @@ release  built        record        run record                  date
 =======  ===========  ============  ==========================  ==========
 
 The record commit of the newest release is the commit that adds its run
-record, which ``git log --diff-filter=A -- runs/release_2_0.rst`` names. It
+record, which ``git log --diff-filter=A -- runs/release_2_1.rst`` names. It
 is written into this table by the next release.
 
 2 Changes
 =========
 
-2.1 Release 2.0
+2.1 Release 2.1
+---------------
+
+Metal revision 1 on the base layers of release 2.0, at both levels
+(specification section 15). ``rd_axi_rready``, ``rd_axi_arvalid``,
+``wr_axi_awvalid`` and ``wr_axi_wvalid`` are gated by the clk domain's reset,
+so that no port takes a transfer once the domain is in reset, and ``ID``
+reads 0x45495321. The change is made by the metal-only stage with spare
+gates on each released routed DEF, with no cell added, removed, resized or
+moved, and the released blocks are the ECO levels ``islander_eis_metal1`` and
+``islander_eis_l4_metal1`` (``runs/eco_2_metal_1.rst``). The RTL and bench
+patch in ``eco/metal_1/`` also carries a fix of the lane range at five and
+six lanes, in no layout. Pins, pin order, outline, clock insertion and the
+abstract's content are those of release 2.0, while the GDS, Liberty, netlist
+and extraction are new (``doc/integration.rst`` section 13). The documents
+state the reset entry per domain, the lane range and the frame limits
+(``doc/design_review.rst`` FR-1 to FR-3, MR-1 to MR-7 and R9-1). The metal
+trial's files left main and build from commit ``a2bd530``.
+
+2.2 Release 2.0
 ---------------
 
 A new base-layer revision of both levels (specification section 14). The
@@ -67,7 +89,7 @@ has a bench of its own, and the cases added for the four-lane survivors
 assert that they reach their conditions (``doc/design_review.rst`` R8-1 to
 R8-5 and RS-1 to RS-5). The ECO levels of release 1.3 left main.
 
-2.2 Release 1.3
+2.3 Release 1.3
 ---------------
 
 A functional ECO on both released blocks of release 1.2. The read-only
@@ -87,7 +109,7 @@ clock insertion are those of release 1.2; the Liberty, netlist, extraction
 and GDS change (``doc/integration.rst`` section 11, ``doc/design_review.rst``
 R7-1 to R7-4 and CAP-1 to CAP-7).
 
-2.3 Release 1.2
+2.4 Release 1.2
 ---------------
 
 A release of two levels from the same frozen RTL. The base ``islander_eis``
@@ -101,7 +123,7 @@ stage stops on any unexpected warning of the merge, and the setup loss from
 release 1.0 to 1.1 is traced to one input path (``doc/design_review.rst``,
 R6-1 to R6-3, and DV-1 to DV-5 for the derivative's plan).
 
-2.4 Release 1.1
+2.5 Release 1.1
 ---------------
 
 A recovery release with the RTL unchanged. The scan chains are ordered by the
@@ -116,7 +138,7 @@ by commits in this log, and the hold section of the clock report explains why
 its func and shift figures agree and adds the scan hops alone
 (``doc/design_review.rst``, R5-1 to R5-3).
 
-2.5 Release 1.0
+2.6 Release 1.0
 ---------------
 
 First release. The routed block, its hand-off views, clock report and view

@@ -45,3 +45,5 @@ release_2_0,RTL 2.0 LANES 4,11_eco,32.1,0.0,2.2,0,0,11149.1,55.8,four lanes: SIG
 eco_2_metal_1,RTL 2.0 LANES 3 metal revision 1,12_metal1,40.0,0.0,1.9,0,0,10317.9,55.8,SIGNOFF PASS with --record (30 passed); 22 nets rerouted on M1 to M5; 0 cells added removed resized or moved; 9 spares used
 eco_2_metal_1,RTL 2.0 LANES 4 metal revision 1,12_metal1,32.1,0.0,2.2,0,0,11149.1,55.8,first --record run stopped after electrical failed: slew 0.337 ns at two NOR2 inputs on the reset flop's QN net (limit 0.32)
 eco_2_metal_1,RTL 2.0 LANES 4 metal revision 1,12_metal1,32.1,0.0,2.3,0,0,11149.1,55.8,SIGNOFF PASS with --record (30 passed) after a spare buffer repeats rst; 22 nets rerouted on M1 to M5; 10 spares used
+release_2_1,RTL 2.0 LANES 3 metal revision 1,12_metal1,40.0,0.0,1.9,0,0,10317.9,55.8,base ECO level: SIGNOFF PASS with --release (31 passed: record included); own scripts pass (47); release 2.0 rebuilt equal; built commit 806b4a3
+release_2_1,RTL 2.0 LANES 4 metal revision 1,12_metal1,32.1,0.0,2.3,0,0,11149.1,55.8,four-lane ECO level: SIGNOFF PASS with --release (31 passed: record included); own scripts pass (42); release 2.0 rebuilt equal; built commit 806b4a3

@@ -5,11 +5,11 @@
 SHELL        := /bin/bash
 THREADS      ?= 4
 
-# Levels: the base block, and its four-lane derivative (make DESIGN=islander_eis_l4 ...). The base
-# builds in build/, a derivative in a folder of its own under it. Each level has its own layout
-# settings, by stage, in flow/LEVEL.
+# Levels: the base block, its four-lane derivative (make DESIGN=islander_eis_l4 ...) and its 1.2 GHz
+# speed grade (DESIGN=islander_eis_1200). The base builds in build/, every other level in a folder of
+# its own under it. Each level has its own layout settings, by stage, in flow/LEVEL.
 DESIGN       ?= islander_eis
-LEVELS       := islander_eis islander_eis_l4
+LEVELS       := islander_eis islander_eis_l4 islander_eis_1200
 ifeq ($(filter $(DESIGN),$(LEVELS)),)
 $(error DESIGN must be one of $(LEVELS))
 endif
@@ -21,6 +21,21 @@ DESIGN_JSON  := designs/$(DESIGN).json
 BUILD        := build/$(DESIGN)
 endif
 
+# Speed grades: a level laid out anew from a patched copy of rtl/ and tb/ in its build folder, which
+# takes release 2.1's patches and then its own, with constraints of its own clock.
+GRADES       := islander_eis_1200
+ifneq ($(filter $(DESIGN),$(GRADES)),)
+GRADE_DIR      := grade_1200
+SOURCE_PATCHES := $(sort $(wildcard eco/metal_1/*.patch)) $(sort $(wildcard $(GRADE_DIR)/*.patch))
+SIGNOFF_SCRIPTS = clock-report clock-report-fault check-floorplan check-floorplan-fault own-checks own-faults \
+                  soc-feed-points-check soc-feed-points-fault hold-branches hold-branches-fault \
+                  clock-document clock-document-fault abstract-check abstract-check-fault pictures \
+                  hold-census hold-census-fault power-classes power-classes-fault gds-fault select-paths \
+                  cases-check cases-check-fault setup-paths-fault pin-compare pin-compare-fault \
+                  spare-cells spare-cells-fault revision-cells revision-cells-fault \
+                  front-gate front-gate-fault bench-reach-fault patch-fault $(GRADE_SCRIPTS)
+endif
+
 # ECO levels: a released level with a metal-only change on its routed DEF (make ... ECO=metal1).
 # The released level still builds in its own folder and is the ECO's start; the patched sources,
 # their synthesis and the metal-only stage go to build/LEVEL, and that stage is the level's last, so
@@ -30,6 +45,9 @@ ECOS         := metal1
 ifneq ($(ECO),)
 ifeq ($(filter $(ECO),$(ECOS)),)
 $(error ECO must be one of $(ECOS))
+endif
+ifneq ($(GRADE_DIR),)
+$(error a speed grade takes no ECO)
 endif
 LEVEL        := $(DESIGN)_$(ECO)
 FROZEN_BUILD := $(BUILD)
@@ -86,6 +104,7 @@ help:
 -include scripts/pins.mk
 -include flow/metal.mk
 -include eco/eco.mk
+-include $(if $(GRADE_DIR),$(wildcard $(GRADE_DIR)/*.mk))
 
 # ---------------------------------------------------------------------------
 # Continuous integration

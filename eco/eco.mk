@@ -2,9 +2,10 @@
 # eco.mk : patched sources and metal-only stage of an ECO level
 # ---------------------------------------------------------------------------
 
-ifneq ($(ECO),)
+# A speed grade builds from the same kind of patched copy, with release 2.1's patches and its own.
+ifneq ($(ECO)$(GRADE_DIR),)
 
-ECO_PATCHES      := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_PATCHES      := $(if $(GRADE_DIR),$(SOURCE_PATCHES),$(sort $(wildcard $(ECO_DIR)/*.patch)))
 ECO_SOURCE       := $(BUILD)/src
 ECO_SOURCE_STAMP := $(BUILD)/src.sha256
 FROZEN_FLOW_DIR  := $(FROZEN_BUILD)/flow
@@ -27,7 +28,7 @@ $(ECO_SOURCE_STAMP): FORCE
 	@if cmp -s $@.new $@ && test -f $(ECO_SOURCE)/.patched; then rm $@.new; else mv $@.new $@; echo "patch: inputs changed"; fi
 
 $(ECO_SOURCE)/.patched: $(ECO_SOURCE_STAMP)
-	@test -n "$(ECO_PATCHES)" || { echo "eco: $(ECO_DIR) holds no patch"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco: $(or $(ECO_DIR),$(GRADE_DIR)) holds no patch"; exit 1; }
 	@rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)
 	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/
@@ -56,6 +57,10 @@ patch-fault:
 	  echo "patch-fault: a patch applied to changed context"; exit 1; fi
 	@grep -E "^eco: .* does not apply$$" $(ECO_FAULT_DIR)/result.txt
 	@echo "patch-fault: the changed context is refused"
+
+endif
+
+ifneq ($(ECO),)
 
 # ---------------------------------------------------------------- released database
 # The released level is brought up to date in its own folder by its own rules, and its routed DEF

@@ -34,8 +34,10 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 UNITS     := imu_ingress roll_estimator coordinate_generator tile_prefetcher tile_cache \
              bilinear_lane output_packer register_ring config_registers pass_controller
-FUNC_SDC  := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
+# A speed grade has the constraints of its own clock, in a folder of its name
+SDC_DIR   := constraints$(if $(GRADE_DIR),/$(DESIGN))
+FUNC_SDC  := $(SDC_DIR)/func.sdc
+SHIFT_SDC := $(SDC_DIR)/shift.sdc
 FLOW_DIR  := $(BUILD)/flow
 NETLIST   := $(FLOW_DIR)/synth/$(DESIGN).v
 

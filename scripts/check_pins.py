@@ -434,6 +434,7 @@ def main():
     parser.add_argument("--reference", required=True, help="LEF whose pins and outline must be kept")
     parser.add_argument("--abstract", required=True, help="LEF to compare")
     parser.add_argument("--macro", help="macro to compare, the reference's only macro if not given")
+    parser.add_argument("--abstract-macro", help="the abstract's macro, when a level of another name takes the slot")
     parser.add_argument("--out", help="report with every difference")
     parser.add_argument("--show", type=int, default=8, help="differences listed")
     args = parser.parse_args()
@@ -457,14 +458,19 @@ def main():
         if len(read["reference"]) != 1:
             return stop(f"the reference {args.reference} holds {len(read['reference'])} macros, name one with --macro")
         name = next(iter(read["reference"]))
+    names = {"reference": name, "abstract": args.abstract_macro or name}
     for role, path in (("reference", args.reference), ("abstract", args.abstract)):
-        if name not in read[role]:
-            return stop(f"the {role} {path} holds no macro {name}")
-    reference, abstract = read["reference"][name], read["abstract"][name]
+        if names[role] not in read[role]:
+            return stop(f"the {role} {path} holds no macro {names[role]}")
+    reference, abstract = read["reference"][name], read["abstract"][names["abstract"]]
     if not reference.pins:
         return stop(f"the reference's macro {name} has no pins")
 
-    lines = [f"{TOOL}: macro {name} of {args.abstract} against {args.reference}",
+    if names["abstract"] == name:
+        title = f"{TOOL}: macro {name} of {args.abstract} against {args.reference}"
+    else:
+        title = f"{TOOL}: macro {names['abstract']} of {args.abstract} against {name} of {args.reference}"
+    lines = [title,
              f"  size    {size_text(abstract)}, reference {size_text(reference)}",
              "  edge     pins  layers"]
     lines += edge_table(abstract)

@@ -144,11 +144,13 @@ reset-four-state-fault:
 	@echo "reset-four-state-fault: shut gates are caught"
 
 # ---------------------------------------------------------------- scan shift
+OWN_SCAN_BENCH ?= tb/scan_shift_tb.sv
+
 # scan_shift(NAME, NETLIST)
 define scan_shift
 	@mkdir -p $(OWN_DIR)/$(1)
 	@python3 scripts/scan_shift.py pattern --chains $(OWN_CHAINS) --pattern $(OWN_DIR)/$(1)/pattern.hex
-	@$(call sim_build,scan_shift_tb,$(OWN_DIR)/$(1)/build,$(OWN_GATE_FILES) $(2) tb/scan_shift_tb.sv,$(BENCH_DEFINES)) \
+	@$(call sim_build,scan_shift_tb,$(OWN_DIR)/$(1)/build,$(OWN_GATE_FILES) $(2) $(OWN_SCAN_BENCH),$(BENCH_DEFINES)) \
 	  > $(OWN_DIR)/$(1)/build.log 2>&1 || { tail -20 $(OWN_DIR)/$(1)/build.log; exit 1; }
 	@$(OWN_DIR)/$(1)/build/scan_shift_tb +pattern=$(OWN_DIR)/$(1)/pattern.hex \
 	  +response=$(OWN_DIR)/$(1)/response.hex > $(OWN_DIR)/$(1)/shift.log 2>&1

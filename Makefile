@@ -83,7 +83,7 @@ SOURCE_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD
 all: place
 
 help:
-	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes select-paths setup-paths gds-fault cases-check pin-compare spare-cells revision-cells front-gate patch bench-lanes reset-entry-fault ci signoff own-checks own-faults (DESIGN=islander_eis or islander_eis_l4, ECO=metal1 for the ECO levels)"
+	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes select-paths setup-paths gds-fault cases-check pin-compare spare-cells revision-cells front-gate patch bench-lanes reset-entry-fault read-issue-fault ci signoff own-checks own-faults (DESIGN=islander_eis, islander_eis_l4 or islander_eis_1200, ECO=metal1 for the ECO levels of the first two)"
 
 -include $(wildcard tools/*.mk)
 -include flow/flow.mk
@@ -117,12 +117,15 @@ CI_CHECKS      ?= lock,design,bench,coverage,mutants
 # bench, coverage, mutants and flow through placement, and each ECO level its patched bench, the
 # early sign-off of its patched synthesis and the ECO's own short checks (ECO_CI). Each released
 # level also runs the front gate bench and the fault cases of the gate and of the bench's reach
-# assertions.
-.PHONY: ci signoff-ci ci-derivatives ci-benches ci-ecos early-netlist
+# assertions. The speed grade runs its patched bench, its flow through placement with the early
+# sign-off of the placed design, and its own fault cases (GRADE_CI).
+.PHONY: ci signoff-ci ci-derivatives ci-benches ci-ecos ci-grades early-netlist
 ifneq ($(ECO),)
 ci: signoff-ci early-netlist $(ECO_CI)
+else ifneq ($(GRADE_DIR),)
+ci: signoff-ci flow-ci $(GRADE_CI)
 else ifeq ($(DESIGN),islander_eis)
-ci: model-test signoff-ci ci-benches flow-ci ci-derivatives ci-ecos
+ci: model-test signoff-ci ci-benches flow-ci ci-derivatives ci-ecos ci-grades
 else
 ci: signoff-ci ci-benches flow-ci
 endif
@@ -136,7 +139,10 @@ ci-ecos:
 	$(MAKE) --no-print-directory ci DESIGN=islander_eis ECO=metal1 CI_CHECKS=design,bench
 	$(MAKE) --no-print-directory ci DESIGN=islander_eis_l4 ECO=metal1 CI_CHECKS=design,bench
 
-signoff-ci: $(if $(ECO),patch)
+ci-grades:
+	$(MAKE) --no-print-directory ci DESIGN=islander_eis_1200 CI_CHECKS=design,bench
+
+signoff-ci: $(if $(ECO)$(GRADE_DIR),patch)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)
 
 early-netlist: $(NETLIST)

@@ -53,3 +53,22 @@ reset-entry-fault: $(GRADE_ENTRY_DIR)/build/$(BENCH_TOP)
 # ---------------------------------------------------------------- sign-off and CI
 GRADE_SCRIPTS := reset-entry-fault $(GRADE_BENCH_SCRIPTS)
 GRADE_CI      := reset-entry-fault $(GRADE_BENCH_CI)
+
+# ---------------------------------------------------------------- wider SoC grid
+# One IR run on the widest grid pitch that the integration notes give, each rail at its own worst
+# phase: the last crossing of a net one pitch and 0.8 um below the north end of the M7 straps
+# (169.299 um), as on the 20 um grid of the sign-off configuration.
+WIDE_PITCH  := 25
+WIDE_OFFSET := 18.51
+WIDE_DIR    := $(BUILD)/power/pitch_$(WIDE_PITCH)
+WIDE_CONFIG := $(WIDE_DIR)/$(DESIGN).toml
+
+.PHONY: ir-wide-grid
+
+ir-wide-grid: $(FINAL_DEF)
+	@mkdir -p $(WIDE_DIR)
+	@$(MAKE) --no-print-directory soc-feed-points SOC_M8_PITCH=$(WIDE_PITCH) SOC_M8_OFFSET=$(WIDE_OFFSET) \
+	  SOC_GRID_FILE=$(WIDE_DIR)/$(DESIGN).soc_grid.toml
+	@sed 's|"$(SOC_GRID_FILE)"|"$(WIDE_DIR)/$(DESIGN).soc_grid.toml"|' $(SIGNOFF_CONFIG) > $(WIDE_CONFIG)
+	@if cmp -s $(SIGNOFF_CONFIG) $(WIDE_CONFIG); then echo "ir-wide-grid: the configuration kept the 20 um grid"; exit 1; fi
+	signoff run $(WIDE_CONFIG) --only ir --out $(BUILD)/signoff/ir_pitch_$(WIDE_PITCH) -j $(SIGNOFF_JOBS)

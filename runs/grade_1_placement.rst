@@ -80,9 +80,10 @@ stepper into the group tile locator (30.4 ps), the roll estimator's
 multiplier (``operand_b[1]`` to ``product[30]``, 31.6 ps) and a lane's
 second interpolation stage (32.8 ps). 30 endpoints of 31,808 lie under
 40 ps. The worst hold at FF is the output stager's word into an output
-buffer's data pin (3.6 ps). Global routing ended with 51 tracks of overflow
-on 50 gcell edges in the lanes' part of the select band (release 2.0's base:
-24 on 24), and detailed routing left no violation and no antenna fault.
+buffer's data pin (3.6 ps). Global routing ended with 50 gcell edges 51 tracks
+over their adjusted capacity in the lanes' part of the select band, every one
+with free tracks left (release 2.0's base: 24 on 24), and detailed routing
+left no violation and no antenna fault.
 
 3. Ports
 --------

@@ -47,3 +47,6 @@ eco_2_metal_1,RTL 2.0 LANES 4 metal revision 1,12_metal1,32.1,0.0,2.2,0,0,11149.
 eco_2_metal_1,RTL 2.0 LANES 4 metal revision 1,12_metal1,32.1,0.0,2.3,0,0,11149.1,55.8,SIGNOFF PASS with --record (30 passed) after a spare buffer repeats rst; 22 nets rerouted on M1 to M5; 10 spares used
 release_2_1,RTL 2.0 LANES 3 metal revision 1,12_metal1,40.0,0.0,1.9,0,0,10317.9,55.8,base ECO level: SIGNOFF PASS with --release (31 passed: record included); own scripts pass (47); release 2.0 rebuilt equal; built commit 806b4a3
 release_2_1,RTL 2.0 LANES 4 metal revision 1,12_metal1,32.1,0.0,2.3,0,0,11149.1,55.8,four-lane ECO level: SIGNOFF PASS with --release (31 passed: record included); own scripts pass (42); release 2.0 rebuilt equal; built commit 806b4a3
+grade_1_placement,RTL 2.1 LANES 3 grade patch,7_place,-120.6,-356.9,n/a,n/a,n/a,10225.5,55.6,first placement at 833 ps; six ends fail on the fill path and a lane product; repaired after the tree (10.7 ps)
+grade_1_placement,RTL 2.1 LANES 3 grade patch,11_eco,26.1,0.0,3.3,0,0,10451.7,56.1,routed with the base's settings; sign-off slack and electrical pass; every port at least 38.9 ps SS and 13.3 ps FF
+grade_2_signoff,RTL 2.1 LANES 3 grade patch,11_eco,26.1,0.0,3.3,0,0,10451.7,56.1,SIGNOFF PASS with --record (29 passed); mutants 29 of 30 and 19 of 20

@@ -19,6 +19,26 @@ islander_eis,setup_slack_ns,0.039955
 islander_eis,synth_cells,53851
 islander_eis,timed_endpoints,63546
 islander_eis,wire_length_um,522386
+islander_eis_1200,bench_cycles,7006
+islander_eis_1200,bench_idle_end_ns,13912
+islander_eis_1200,bench_idle_start_ns,8908
+islander_eis_1200,bench_load_end_ns,8715
+islander_eis_1200,bench_load_start_ns,2879
+islander_eis_1200,bench_strip45_samples_per_kcycle,2339
+islander_eis_1200,bench_warm_samples_per_kcycle,2902
+islander_eis_1200,cell_area_um2,10451.7
+islander_eis_1200,core_area_um2,41921.2
+islander_eis_1200,die_area_um2,43745.5
+islander_eis_1200,excepted_endpoints,160
+islander_eis_1200,exceptions,10
+islander_eis_1200,hold_slack_ns,0.003336
+islander_eis_1200,max_delays_ns,0.833
+islander_eis_1200,period_ns,0.833
+islander_eis_1200,power_mw,106.864
+islander_eis_1200,setup_slack_ns,0.026081
+islander_eis_1200,synth_cells,55543
+islander_eis_1200,timed_endpoints,63544
+islander_eis_1200,wire_length_um,529826
 islander_eis_l4,bench_cycles,5592
 islander_eis_l4,bench_idle_end_ns,14022
 islander_eis_l4,bench_idle_start_ns,8358

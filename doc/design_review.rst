@@ -37,7 +37,8 @@ Release 2.0's RTL was then read against the interface and the
 specification, with short simulations against the model, which gave FR-1 to
 FR-3, and the plan of metal revision 1 (specification section 15) was read
 twice in turn, which gave MR-1 to MR-7. R9-1 comes from release 2.0's own
-notes.
+notes. The plan of the 1.2 GHz speed grade (specification section 16) was
+read against release 2.1, which gave SG-1 to SG-5.
 Each finding below gives its failing case, its severity, the fix now in
 the specification or the reason for none, and the bench run, model or layout
 run that covers it. Run names are the testbench's plusargs.
@@ -752,3 +753,61 @@ The findings and their cover are listed below.
        window stops the reads before the slot comes round, which the
        verification notes explain with what the run asserts there.
      - ``make held-writes-fault`` (verification section 6.4).
+   * - SG-1
+     - A parameter line added to ``rtl/`` for the grade shifts the hunks of
+       release 2.1's patch, which applies only exactly, and renumbers the
+       nets that its rewiring lists name, so both ECO levels of release 2.1
+       could no longer be rebuilt.
+     - serious
+     - ``rtl/`` and ``tb/`` stay frozen. The grade is a wrapper in its own
+       patch, applied after release 2.1's patches to a copy in its build
+       folder (specification section 16.1).
+     - The ``rebuilt`` check at both ECO levels (PASS, 14 of 14 items each,
+       in the working tree at the grade's first landing), the release run
+       from a clean checkout (``runs/release_3_0.rst``), and ``make
+       patch-fault DESIGN=islander_eis_1200``.
+   * - SG-2
+     - The locked bench tests the base at its defaults, not the grade, and
+       expects ``ID`` 0x45495320, so it would pass without touching the
+       wrapper and fail on the grade's ``ID``.
+     - serious
+     - The grade's bench patch selects the wrapper top, the 0.833 ns clock
+       and ``ID`` 0x45495330 by the define ``ISLANDER_EIS_1200``
+       (verification section 7).
+     - The grade's bench (twelve runs), ``make reset-entry-fault
+       DESIGN=islander_eis_1200``, which fails on a W transfer at the third
+       edge. Ungating ``rd_axi_rready`` or ``rd_axi_arvalid`` alone is not
+       caught (verification section 7.2).
+   * - SG-3
+     - At 833 ps ``rd_axi_rvalid`` reaches the read issue decision 56 ps
+       short of its budget, and ``rd_axi_arready`` at the same decision
+       needs about 80 ps of hold buffers. The view check allows a tenth of
+       the smallest port slack for the views' pessimism, so a port left near
+       zero slack fails it too (specification section 12.6).
+     - serious
+     - The decision reads the registered count alone, one read short of the
+       limit, so neither handshake reaches ``arvalid`` through the count.
+       Every port keeps 15 ps at SS and 10 ps at FF beyond its budget
+       (specification sections 16.2 and 16.4).
+     - ``runs/grade_1_placement.rst`` section 3 (38.9 ps at SS at
+       ``rd_axi_rvalid``, 13.3 ps at FF at ``scan_in[7]``, no hold buffer
+       on ``rd_axi_arready``), and ``make read-issue-fault``, in which
+       release 2.1's decision fails the read issue check.
+   * - SG-4
+     - The base's 30 um SoC grid pitch, scaled by the grade's macro power
+       of 3.4 against 3.0 mW, drops 3.39% on VDD, above the 3% limit.
+     - moderate
+     - The grade is judged on the 20 um grid, and the widest pitch is
+       derived again at about 25 um (specification section 16.4).
+     - The 20 um grid in the sign-off configuration
+       (``signoff/islander_eis_1200.soc_grid.toml``) and the 25 um run,
+       ``make ir-wide-grid DESIGN=islander_eis_1200`` (VDD 2.92%, VSS
+       2.40%).
+   * - SG-5
+     - A later respin of a 1.06 GHz level that counts its own layouts would
+       read base-layer revision 3 again, so software could not tell it from
+       the grade.
+     - minor
+     - Base-layer revisions count the layouts of the block's family, so the
+       next respin of any level takes 4.
+     - The interface's ID table (interface section 2).

@@ -508,3 +508,138 @@ clock-compare``, and its clock reports stand (``runs/clock_report.rst`` and
 and takes the new Liberty, netlist, extraction and GDS. The rule of section
 3 on a reset of ``clk`` alone is unchanged.
 
+
+14 Release 3.0: the 1.2 GHz speed grade
+=======================================
+
+``islander_eis_1200`` is the base block at three lanes with ``clk`` at
+833 ps (1.2 GHz), laid out again from the RTL as base-layer revision 3
+(specification section 16). It is a hard macro of its own that takes the
+base's slot, with the base's ports, pins, outline, resets, supplies, software
+sequence and test access. Its figures come from its first layout
+(``runs/grade_1_placement.rst``), its clock report
+(``runs/islander_eis_1200/clock_report.rst``) and its recorded sign-off
+(``runs/grade_2_signoff.rst``).
+
+14.1 Outline, pins and views
+----------------------------
+
+The outline and what differs from the base are listed below.
+
+==========================  ==================================================
+item                        value
+==========================  ==================================================
+die                         255.15 x 171.45 um (43,745 um2), release 1.3's
+                            outline of ``islander_eis``
+pins                        release 1.3's pins and pin order of
+                            ``islander_eis``, AXI4 on the north edge (M5),
+                            the rest on the west edge (M4)
+supply pins                 VDD and VSS, vertical M7 straps every 5.4 um
+top module and GDS cell     ``islander_eis_1200``
+instance names              every name of the netlist and views begins with
+                            ``u_core.``
+``ID``                      0x45495330, base-layer revision 3, metal
+                            revision 0
+``CAPABILITY``              3, as at the base
+views                       ``islander_eis_1200.gds``, ``.lef``,
+                            ``_slow.lib``, ``_fast.lib``, ``.v``,
+                            ``11_eco.spef`` and the constraints, written to
+                            ``build/islander_eis_1200/views``, the small ones
+                            committed under ``views/islander_eis_1200``
+==========================  ==================================================
+
+``make pin-compare DESIGN=islander_eis_1200`` compares the grade's abstract
+with release 1.3's abstract of the base (``views/release_1_3/islander_eis.lef``)
+under the grade's macro name. It passed with 579 pins
+(169 on the west edge, 408 on the north edge and the two supply pins) and
+the outline of 255.15 x 171.45 um as in the reference. The views follow
+section 8 under the grade's names. A top that holds the base
+therefore keeps its floorplan and pin connections, takes the grade's views
+and balances its clock tree again to the figures of section 14.2.
+
+14.2 Clocks and port budgets
+----------------------------
+
+``clk`` runs at 833 ps, and ``ring_clk`` at 100 MHz as at the base. The port
+budgets keep the base's share of the core period, and the uncertainty and
+derates keep their values (specification section 16.4). The budgets that the
+top must meet are listed below.
+
+===============================  ===========================  ============
+ports                            delay outside the block      base, 943 ps
+===============================  ===========================  ============
+``rd_axi_*``, ``wr_axi_*``       375 ps, inputs and outputs   425 ps
+``imu_*``                        415 ps, inputs and outputs   470 ps
+``ring_in_*``, ``ring_out_*``    4 ns on ``ring_clk``         4 ns
+``scan_in*``, ``scan_out*``      333 ps in functional mode    377 ps
+===============================  ===========================  ============
+
+The insertion from each clock pin is given below in ps, with the derates of
+the constraints, on extracted wires, equal in both modes and with the macro
+pins included.
+
+============  ======  ==================  ==================
+clock         sinks   SS min / max        FF min / max
+============  ======  ==================  ==================
+``clk``       14,552  248.2 / 308.5       160.1 / 203.9
+``ring_clk``      66  258.7 / 268.1       163.9 / 169.6
+============  ======  ==================  ==================
+
+The skew of ``clk`` is 60.3 ps at SS and 43.9 ps at FF, within the budgets
+of 350 ps of insertion at SS and 80 ps of skew. The latest ``clk`` sink is a
+cache bank's clock pin (``u_core.u_tile_cache.u_bank_r1_c1.u_macro``). The
+``ring_clk`` mean lies 3.0 ps later than that of ``clk`` at SS and 4.6 ps
+earlier at FF. The tree is new, so a top balanced to an earlier release must
+be balanced again to these figures.
+
+14.3 Resets
+-----------
+
+The resets are those of release 2.1 (section 3). Every ready and valid of the
+clk domain is low from E2, and a memory network reset by the same pin leads
+the block by one period of ``clk``, 833 ps at the grade. The rule on a reset
+of ``clk`` alone is unchanged. The read issue rule changes by one cycle at the
+limit of 64 outstanding reads (interface section 5.1), and nothing else at
+the ports changes.
+
+14.4 Power and the SoC grid
+---------------------------
+
+Power at TT from ``make idle-power DESIGN=islander_eis_1200`` on the routed
+netlist with extracted wires follows. The load window is the 45 degree strip
+in flight (2,879 to 8,715 ns at 833 ps), and the idle window the 6,000
+cycles after it (8,908 to 13,912 ns), with no frame in flight and the IMU
+streaming as for the base.
+
+=====================================  ==========  ==========
+item                                   full load   idle
+=====================================  ==========  ==========
+standard cells                         21.35 mW    2.45 mW
+fakerams, by their typical views       73.51 mW    2.84 mW
+idle share of standard-cell power                  11.5%
+=====================================  ==========  ==========
+
+For IR analysis the grade takes 3.4 mW for each 256x64 macro and 0.91 mW for
+each tag SRAM, the base's estimates scaled by 1200/1060. With those
+estimates the sign-off command's power over the whole workload is 106.9 mW
+at TT. Both macro figures are estimates, since the fakerams are not real
+memories.
+
+The grade assumes the SoC grid of section 4.1 with a same-net pitch of
+20 um, and sign-off judges it on that grid with each rail at its own worst
+phase. The drop at each pitch is given below, each rail at its own worst
+phase.
+
+==============  ======  ======  ==================================
+same-net pitch  VDD     VSS     run
+==============  ======  ======  ==================================
+20 um           2.46%   1.94%   ``runs/grade_2_signoff.rst``
+25 um           2.92%   2.40%   ``make ir-wide-grid
+                                DESIGN=islander_eis_1200``
+==============  ======  ======  ==================================
+
+The scaled estimate of specification section 16.4 gives 3.39% on VDD at
+30 um, so the grade's widest pitch is smaller than the base's. The estimate
+puts it at about 25 um, and the run at 25 um keeps both rails within 3%. The worst point of both rails lies under the tag
+SRAMs at the north edge, as at the base. The drop of the SoC grid itself
+adds to these figures.

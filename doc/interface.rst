@@ -16,7 +16,7 @@ implemented. The port list follows.
 =====================  =====  =========  ========  ==========================================
 port                   dir    width      clock     function
 =====================  =====  =========  ========  ==========================================
-clk                    in     1                    core clock, 943 ps
+clk                    in     1                    core clock, 943 ps (833 ps at the grade)
 rst_n                  in     1          async     core reset, active low
 ring_clk               in     1                    ring clock, 10 ns
 ring_rst_n             in     1          async     ring reset, active low
@@ -80,6 +80,13 @@ fewer cycles, and the set of tiles that it reads along the rotated path can
 differ by a few tiles from the base's, since the groups cover the path in
 other steps.
 
+The speed grade ``islander_eis_1200`` of release 3.0 also has no parameter
+and exactly the ports above. It holds the block with ``LANES`` = 3 and the
+default ``RING_NODE_ID``, and runs ``clk`` at 833 ps (1.2 GHz). Everything in
+this document applies to it unchanged, except ``ID`` (section 2) and the read
+issue rule (section 5.1). ``CAPABILITY`` reads 3 as at the base, so software
+tells the grade from the base by ``ID``.
+
 2 Registers
 ===========
 
@@ -90,7 +97,8 @@ changes the register but not the pass. Bits that the table does not name read
 as zero and ignore writes. Indices 24 to 31 read as zero, and writes to them
 are accepted and ignored, as are writes to the read-only registers. The
 register map below is that of release 2.1, and the column "release" gives the
-release in which each register appeared.
+release in which each register appeared. The grade of release 3.0 has the
+same map with ``ID`` 0x45495330.
 
 =====  ================  ====  =======  ==========  ===================================================
 index  name              type  release  reset       fields
@@ -125,7 +133,8 @@ index  name              type  release  reset       fields
 21     ROW_TIME          RW    1.0      0           bits 23:0, ticks per luma row in Q.8
 22     ROLL              RO    1.0      0           bits 19:0, roll of the latest IMU beat
 23     CAPABILITY        RO    1.3      3 or 4      bits 3:0 the lane count, 3 at islander_eis and
-                                                    4 at islander_eis_l4; other bits zero
+                                                    islander_eis_1200, 4 at islander_eis_l4; other
+                                                    bits zero
 =====  ================  ====  =======  ==========  ===================================================
 
 The source plane is at most 6,144 samples wide and 4,096 high, because the
@@ -142,9 +151,10 @@ The tile row that holds the plane's last row is also found modulo 4,096, so
 at a height of 4,100 tile row 0 fetches only its first four rows. The pass
 still ends with ``DONE``, and no AXI protocol error is made.
 
-``ID`` reads 0x45495321 at both levels of release 2.1. Its metal revision is
-stepped by a change of the metal layers alone, and its base-layer revision by
-a new layout (:doc:`specification` sections 14 and 15). Releases before 2.0
+``ID`` reads 0x45495321 at both levels of release 2.1 and 0x45495330 at the
+grade of release 3.0. Its metal revision is stepped by a change of the metal
+layers alone, and its base-layer revision by a new layout
+(:doc:`specification` sections 14 to 16). Releases before 2.0
 used bits 7:0 as one revision number. Each value of ``ID``, with the release
 in which it appeared, is given below.
 
@@ -155,7 +165,13 @@ release  ID          meaning
 1.3      0x45495302  revision 2 in bits 7:0, with ``CAPABILITY`` at index 23
 2.0      0x45495320  base-layer revision 2, metal revision 0
 2.1      0x45495321  base-layer revision 2, metal revision 1
+3.0      0x45495330  base-layer revision 3, metal revision 0
 =======  ==========  =========================================================
+
+Base-layer revisions count the layouts of the block's family, not those of
+one level. Revision 3 is the grade's, and a later respin of any level, the
+1.06 GHz levels included, takes revision 4, so that no two layouts read the
+same ``ID`` (SG-5).
 
 Software checks the block code in bits 31:8 and then reads bits 7:4. A value
 of 0 there means the old one-byte numbering, and bits 7:0 then give revision
@@ -283,6 +299,14 @@ path of the output groups. ``rd_axi_rready`` is low in reset (section 6), while 
 outstanding, and while the fill path is full. A read beat with a response other than OKAY is written to
 the cache like any other and sets ``STATUS.RD_ERROR``.
 
+The levels of release 2.1 present a new address in cycle k+1 only while the
+count of outstanding reads after the AR and R handshakes of cycle k is below
+64. The grade of release 3.0 presents one only while the count before the
+handshakes of cycle k is at most 62 (:doc:`specification` section 16.2). A
+read beat therefore frees its slot for an address presented two cycles later
+at the earliest, where release 2.1 allows one. The limit of 64 outstanding
+reads is the same at every level.
+
 5.2 Writes
 ----------
 
@@ -336,7 +360,8 @@ release 2.0, ``rd_axi_rready``, ``rd_axi_arvalid``, ``wr_axi_awvalid`` and
 channels could change hands at E3 while the domain was in reset. A memory
 network whose ports are reset by the same pin is in reset from E1, one clk
 edge before the block, so the block lags it by one period of ``clk`` (943 ps
-at the nominal clock).
+at the nominal clock and 833 ps at the grade). The grade of release 3.0
+enters reset as release 2.1 does, in each domain.
 
 A reset of clk stops the pass, empties every buffer, restarts the roll
 estimator from its next beat, returns the registers to their reset values and

@@ -1226,3 +1226,211 @@ copy of the stager's occupancy in the tile cache (section 11.7). It is
 generated only where ``LANES`` exceeds four, so it adds no logic at three or
 four lanes, and it is in neither ECO level's netlist or layout. It reaches a
 layout only with a level of five or six lanes.
+
+16 1.2 GHz speed grade (release 3.0)
+====================================
+
+Release 3.0 adds the speed grade ``islander_eis_1200``, the base block at
+three lanes with ``clk`` at 833 ps (1.2 GHz), in the base's outline and pins.
+It is a new base-layer revision, laid out again from the RTL, with release
+2.1's function and one change to the read issue decision. The levels of
+release 2.1 are not changed by the grade.
+
+16.1 Level and sources
+----------------------
+
+The grade's top ``islander_eis_1200`` has the base's ports and holds one
+instance of ``islander_eis`` named ``u_core`` with ``LANES`` set to 3 and the
+default ``RING_NODE_ID``. Every instance name of its netlist carries the
+prefix ``u_core.``, as at the four-lane derivative (section 13.1). The top
+module and the GDS cell are both named ``islander_eis_1200``.
+
+The grade is built from a patched copy of ``rtl/`` and ``tb/`` in its build
+folder, which ``make patch DESIGN=islander_eis_1200`` writes to
+``build/islander_eis_1200/src``. Release 2.1's two patches in
+``eco/metal_1/`` are applied first, then ``grade_1200/1_rtl.patch`` and
+``grade_1200/2_bench.patch``, each without fuzz or offset as section 15.3
+gives. ``rtl/`` and ``tb/`` stay as released, because release 2.1's patch
+applies only to them exactly and the rewiring lists of its metal-only change
+name the nets of release 2.0's netlist (SG-1). The design description is
+``designs/islander_eis_1200.json``, whose bench takes the define
+``ISLANDER_EIS_1200``.
+
+The grade's RTL patch changes the four files below.
+
+==========================  ===================================================
+file                        change
+==========================  ===================================================
+``islander_eis_1200.sv``    new wrapper, the base's ports, ``u_core`` at three
+                            lanes
+``config_registers.sv``     base-layer revision 3
+``revision_cells.sv``       bit 0 of the metal revision back on
+                            ``u_bit0_low``, which gives metal revision 0
+``source_reader.sv``        read issue decision on the registered count
+                            (section 16.2)
+==========================  ===================================================
+
+16.2 Read issue decision
+------------------------
+
+The source reader presents a new read address only while a read slot is
+free. Release 2.1 decides on ``outstanding_next < 64``, the count with this
+cycle's AR and R handshakes, so ``rd_axi_rvalid`` and ``rd_axi_arready``
+reach the ``arvalid`` register through the count's adder. At 833 ps the path
+from ``rd_axi_rvalid`` would miss its budget by 56 ps (SG-3). The grade
+decides on the registered count alone, ``outstanding < 63``, one read short
+of the limit. An address taken in the cycle of the decision is the one read
+that this margin leaves, so at most 64 reads are outstanding, as before.
+
+The cost is one cycle at the limit. A read beat taken in cycle n frees its
+slot for a new address presented in cycle n+2 at the earliest, where release
+2.1 allowed n+1. The rule is stated exactly with O(k), the reads outstanding
+over the cycles before cycle k (AR handshakes less R handshakes in cycles 0
+to k-1). A new address in cycle k+1 is one with ``rd_axi_arvalid`` high in
+cycle k+1 and either low in cycle k or taken by an AR handshake in cycle k.
+An address that waits for ``rd_axi_arready`` is held as AXI4 requires and is
+not a new decision. The condition for a new address in each release is given
+below, with AR(k) and R(k) the handshakes of cycle k.
+
+===========  ==================================  ====================
+release      new address in cycle k+1 only if    reads outstanding
+===========  ==================================  ====================
+2.1          O(k) + AR(k) - R(k) <= 63           at most 64
+3.0          O(k) <= 62                          at most 64
+===========  ==================================  ====================
+
+No register is added on a handshake's path. ``rd_axi_rready``,
+``rd_axi_arvalid``, ``wr_axi_awvalid`` and ``wr_axi_wvalid`` keep release
+2.1's AND with ``~rst`` at the top, so every ready and valid of the clk domain
+still falls at the edge that asserts ``rst`` (E2, section 9). The rest of the
+function is that of release 2.1, the rule on a reset of clk alone included.
+
+16.3 ID
+-------
+
+The grade reads ``ID`` 0x45495330, with the fields below.
+
+=====  ====================  ===========
+bits   field                 release 3.0
+=====  ====================  ===========
+31:8   block code            0x454953
+7:4    base-layer revision   3
+3:0    metal revision        0
+=====  ====================  ===========
+
+``CAPABILITY`` reads 3, as at the base. Base-layer revisions count the
+layouts of the block's family rather than those of one level, so revision 3
+belongs to the grade and a later respin of any level takes 4 (SG-5,
+:doc:`interface` section 2).
+
+16.4 Budgets
+------------
+
+The grade keeps the base's clocks, modes, constraints and checks with the
+core period at 833 ps. A budget that the base sets as a share of the period
+keeps its share, and a budget that does not depend on the period keeps its
+value in ps. The budgets are derived below. The grade's constraints are in
+``constraints/islander_eis_1200/`` and its locked limits in
+``signoff/islander_eis_1200.limits.toml``.
+
+===================================  ============  ========================  ============
+item                                 base, 943 ps  rule                      grade
+===================================  ============  ========================  ============
+``clk`` period                       943 ps        1.2 GHz                   833 ps
+AXI4 input and output delay          425 ps        45% of the period         375 ps
+IMU input and output delay           470 ps        50% of the period         415 ps
+scan ports in functional mode        377 ps        40% of the period         333 ps
+ring ports                           4 ns          ``ring_clk`` unchanged    4 ns
+setup and hold uncertainty           28 and 8 ps   kept in ps                28 and 8 ps
+on-chip variation                    5%, fakerams  kept                      5%, fakerams
+                                     10%                                     10%
+reset pins and clock crossings       943 ps        one core period           833 ps
+insertion and skew                   350, 80 ps    kept                      350, 80 ps
+select path margin                   150.5 ps      less 110 ps of period     about 40 ps
+smallest port slack, SS              13.4 ps       ten times 1.34 ps         13.4 ps, plan
+                                                                             15 ps
+smallest port slack, FF              8.1 ps        ten times 0.81 ps         8.1 ps, plan
+                                                                             10 ps
+power of each 256x64 macro           3.0 mW        x 1200/1060               3.4 mW
+power of each tag SRAM               0.8 mW        x 1200/1060               0.91 mW
+===================================  ============  ========================  ============
+
+Each port budget is the base's scaled by 833/943 and rounded to the ps, so
+the scan ports take 377 x 833/943 = 333 ps.
+
+The select path is budgeted by the method of sections 12.3 and 13.5. The
+bank read, the skew, the register setup, the select and its wires do not
+scale with the clock, so the 150.5 ps of margin measured at three lanes at
+943 ps lose the 110 ps by which the period shrinks, which leaves about 40 ps
+at 833 ps.
+
+Section 12.6 allows a view's pessimism up to a tenth of the block's smallest
+port slack at the corner. Release 1.0's views were up to 1.34 ps pessimistic
+at SS and 0.81 ps at FF, so every port must keep at least 13.4 ps at SS and
+8.1 ps at FF beyond its budget. The plan takes 15 and 10 ps.
+
+The macros draw 13% more at 1.2 GHz, and the worst drop lies under the tag
+SRAMs (section 12.5). The base's VDD drops at the worst phase, scaled by
+3.4/3.0, estimate the grade's drop at each SoC grid pitch, as below.
+
+==============  =============  ==============
+same-net pitch  base, VDD      grade, scaled
+==============  =============  ==============
+20 um           2.22%          2.52%
+26 um           2.70%          3.06%
+30 um           2.99%          3.39%
+==============  =============  ==============
+
+By this estimate the widest pitch within 3% is about 25 um, against 30 um at
+the base (SG-4). The grade is judged on the 20 um grid of its sign-off
+configuration, and one IR run on a 25 um grid with each rail at its own
+worst phase (``make ir-wide-grid DESIGN=islander_eis_1200``) gives the
+figure at that pitch.
+
+16.5 Layout
+-----------
+
+The grade keeps the base's floorplan, power grid and layout settings. Its
+pins and outline are those of release 1.3's abstract of ``islander_eis``
+(``views/release_1_3/islander_eis.lef``), 255.15 by 171.45 um, which the
+floorplan reads to place the pins and ``make pin-compare`` compares with the
+grade's abstract. Its settings in ``flow/islander_eis_1200/`` are the base's
+with the wrapper's prefix ``u_core.`` in ``hierarchy_prefix`` and in the
+revision cell names. They equal the derivative's settings in
+``flow/islander_eis_l4/`` except for the outline (619 rows of 4,645 sites)
+and the pin reference. The first layout met every setup and hold bar of
+sign-off with these settings, so no closure step beyond the RTL change of
+section 16.2 was taken (``runs/grade_1_placement.rst``).
+
+16.6 Measured figures
+---------------------
+
+The figures below come from the grade's first layout at commit ``da23a85``
+(``runs/grade_1_placement.rst``), read with ``make select-paths`` and ``make
+clock-report``, from the whole sign-off of the same layout
+(``runs/grade_2_signoff.rst``) and from the IR run on the 25 um grid. The
+whole sign-off passed with 29 checks, and the other five (``frozen``,
+``antenna``, ``levels``, ``faults`` and ``record``) did not apply.
+
+==================================  =================  ====================================
+figure                              limit              measured
+==================================  =================  ====================================
+cells, sign-off command's count     at most 110,000    55,418
+setup slack, SS                     at least 0         26.1 ps
+hold slack, SS and FF               at least 0         24.4 ps at SS, 3.3 ps at FF (shift
+                                                       mode), 3.6 ps at FF (functional)
+select path margin, worst lane      about 40 ps        76.0 ps (lane 2)
+smallest port slack, SS             15 ps (plan)       38.9 ps, setup at ``rd_axi_rvalid``
+smallest port slack, FF             10 ps (plan)       13.3 ps, hold at ``scan_in[7]``
+``clk`` insertion and skew, SS      350 and 80 ps      308.5 and 60.3 ps
+``clk`` insertion and skew, FF      none               203.9 and 43.9 ps
+SLVT share of cells                 at most 32%        14.0%
+hold buffers                        under 10% of area  0.88%
+static IR drop, 20 um grid          at most 3%         VDD 2.46%, VSS 1.94%
+static IR drop, 25 um grid          at most 3%         VDD 2.92%, VSS 2.40%
+==================================  =================  ====================================
+
+The lanes' select paths have 97.4, 107.0 and 76.0 ps of margin at SS, and
+the bank clock pins arrive 17.2 ps after the operand registers on average.
+On the 25 um grid both rails stay within 3%, as the scaled estimate of
+section 16.4 gave, with the worst VDD point under the tag SRAM of quadrant 2.

@@ -396,3 +396,126 @@ mutants, control logic          20 of 20                   20 of 20
 The base's survivors are mutants 17, 21 and 25 of section 2, as in release
 2.0.
 
+
+7 Release 3.0: the 1.2 GHz grade
+================================
+
+The grade ``islander_eis_1200`` runs the bench of release 2.1 with the
+grade's own patch, ``grade_1200/2_bench.patch``, applied after release 2.1's
+to the same copy (specification section 16.1). The design description gives
+the define ``ISLANDER_EIS_1200``, which selects the wrapper top
+``islander_eis_1200``, a ``clk`` period of 0.833 ns and ``ID`` 0x45495330 in
+the register runs and in the ring's answer. The benches that look inside the
+design (front gate, four-state reset) reach the units under ``dut.u_core``.
+The grade has three lanes, so it takes the base's cases in ``tests/cases``.
+No check is removed or changed, and the checks below are added.
+
+7.1 Read issue check
+--------------------
+
+The read checker keeps O(k), the reads outstanding before the handshakes of
+cycle k, in every run. A new address in cycle k+1 (``rd_axi_arvalid`` high,
+and not held from an address that waited in cycle k) was decided in cycle k
+and must have O(k) of at most 62 (specification section 16.2). Otherwise the
+run fails with "read issue: read of ADDRESS presented on a decision with N
+reads outstanding, at most 62". The workload run must also meet the limit.
+It fails with "read issue: not reached" unless 64 reads were outstanding at
+some point and at least one new address was decided at 62.
+
+Every run prints its counts. The counts of the twelve runs on the grade's
+RTL are given below, with the most reads outstanding in the run (peak) and
+the cycles that began with 64 reads outstanding.
+
+==================  =============  ==============  ===========  ============
+run                 new addresses  decided at 62   peak         cycles at 64
+==================  =============  ==============  ===========  ============
+``workload``        2,024          317             64           636
+``angles``          2,600          55              64           427
+``shutter``         1,872          100             64           382
+``frame``           1,376          68              64           279
+``stress``          10,768         0               48           0
+``abort``           4,104          283             64           1,552
+``clk_reset``       1,336          130             64           444
+``ring_reset``      496            349             64           413
+``ring_handshake``  0              0               0            0
+``registers``       640            0               48           0
+``history``         2,544          36              64           226
+``warm``            48             0               16           0
+==================  =============  ==============  ===========  ============
+
+7.2 Reset entry
+---------------
+
+The reset-entry check of section 6.1 runs unchanged in the clk_reset run at
+0.833 ns. On the grade's RTL it checked 100 edges in reset with no transfer,
+while the models offered on 100 AR, 79 R, 100 AW, 100 W, 99 B and 100 IMU
+edges. The ring_reset run saw 20 clk edges with a transfer while
+``ring_rst_n`` was low.
+
+The check is weaker at the grade than the fault case shows. The run's reset
+meets a write burst half sent, so an ungated ``wr_axi_wvalid`` or
+``wr_axi_awvalid`` takes a transfer at the third edge. The same reset meets
+no AR or R transfer at that edge, so a grade whose ``rd_axi_rready`` or
+``rd_axi_arvalid`` alone lost its gate with ``rst`` passes the clk_reset run.
+A probe that ungated each of these two ports alone was not caught by the
+clk_reset run.
+
+7.3 Fault cases
+---------------
+
+The fault cases run the grade's bench on other inputs and pass only when it
+fails with the expected message and no other.
+
+==========================  ================================================  ==========================================
+target                      input                                             result
+==========================  ================================================  ==========================================
+``read-issue-fault``        release 2.1's decision in a copy of               workload fails on the read issue check,
+                            ``source_reader.sv``                              first with 64 reads outstanding at the
+                                                                              decision
+``read-issue-reach-fault``  a memory latency of 40 cycles in the workload     peak of 48 outstanding, no address
+                            run                                               decided at 62, "read issue: not reached"
+``reset-entry-fault``       the grade's RTL with ``wr_axi_wvalid`` taken      "reset entry: W transfer at the clk edge
+                            from the packer without its ``rst`` gate          3 after rst_n fell"
+==========================  ================================================  ==========================================
+
+Release 2.1's decision (``outstanding_next < 64``) presented addresses on
+decisions with 63 and 64 reads outstanding. With it the workload run decided
+32 addresses at 62 and spent 870 cycles at 64 outstanding, against 636 with
+the grade's decision.
+
+7.4 Runs and figures
+--------------------
+
+All twelve runs pass on the grade's RTL in two states, in the sign-off
+command's Verilator build and in the simulator's own build (``make bench
+DESIGN=islander_eis_1200``). The workload run measures 2,339 samples per
+kcycle on the 45 degree strip, against the limit of 1,420, and the warm run
+2,902. The sign-off command also runs them on the synthesized and routed
+netlists as it draws them, and measures coverage and mutants as at the other
+levels. The whole sign-off of the grade's first layout
+(``runs/grade_2_signoff.rst``) gave the figures below.
+
+==============================  ======================
+figure                          ``islander_eis_1200``
+==============================  ======================
+gate-level runs                 24 of 24
+lines covered                   99.17%
+branches covered                98.52%
+mutants, general draw           29 of 30
+mutants, control logic          19 of 20
+==============================  ======================
+
+The grade's draw differs from the base's. Its survivors are mutant 12 of the
+general draw, bit 5 of ``number[379]`` of the lock table inverted
+(``lock_table.sv`` line 46), and mutant 95 of control logic, ``advance &&
+in_valid`` of ``group_tiles.sv`` (line 156) stuck at 1. They are the
+mutants that ``more/lock_held`` and ``more/window_row128`` catch at four
+lanes (section 4). ``more/lock_held`` does not reach its lock wait at three
+lanes (section 6.4). The grade's two survivors have not been studied at the
+ports, and no case has been added for them.
+
+``make ci DESIGN=islander_eis_1200 CI_CHECKS=design,bench`` runs the grade
+in CI. It runs the sign-off command's design and bench checks on the patched
+copy, the flow through placement with its checks, the floorplan check and its
+fault case, the equivalence proof of the placed netlist, the early sign-off
+on the placed DEF, and the three fault cases of section 7.3.

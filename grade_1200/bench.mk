@@ -9,8 +9,8 @@ GRADE_RTL           := $(patsubst $(GRADE_LISTED_SOURCE)/%,$(ECO_SOURCE)/%,$(BEN
 GRADE_TB            := $(patsubst $(GRADE_LISTED_SOURCE)/%,$(ECO_SOURCE)/%,$(BENCH_TB))
 GRADE_PERIOD        ?= 0.833
 
-GRADE_BENCH_SCRIPTS := read-issue-fault read-issue-reach-fault
-GRADE_BENCH_CI      := read-issue-fault read-issue-reach-fault
+GRADE_BENCH_SCRIPTS := read-issue-fault read-issue-reach-fault locate-hold-fault
+GRADE_BENCH_CI      := read-issue-fault read-issue-reach-fault locate-hold-fault
 
 # ---------------------------------------------------------------- read issue
 # Release 2.1's issue decision, which counts the AR and R handshakes of its own cycle, presents a
@@ -78,3 +78,37 @@ read-issue-reach-fault: $(REACH_ISSUE_DIR)/build/$(BENCH_TOP)
 	@if grep "^ERROR" $(REACH_ISSUE_DIR)/workload.log | grep -v ": read issue: not reached"; then \
 	  echo "read-issue-reach-fault: the run failed for another reason too"; exit 1; fi
 	@echo "read-issue-reach-fault: a workload that never meets the limit is caught"
+
+# ---------------------------------------------------------------- locate stage hold
+# Mutant 95: locate_y_lower loads in every cycle, also while the stage holds its group. The
+# stress run must fail on the strip45 pass that the window stops at source row 128.
+LOCATE_FAULT_DIR   := $(BUILD)/tests/locate_hold
+LOCATE_FAULT_TILES := $(LOCATE_FAULT_DIR)/group_tiles.sv
+LOCATE_FAULT_RTL   := $(filter-out %/group_tiles.sv,$(GRADE_RTL)) $(LOCATE_FAULT_TILES)
+
+.PHONY: locate-hold-fault
+
+$(LOCATE_FAULT_TILES): $(ECO_SOURCE)/.patched
+	@mkdir -p $(LOCATE_FAULT_DIR)
+	@sed -e '/^      locate_y_lower  <= reference_y_lower;$$/d' \
+	  -e 's/^  \/\/ Needed tiles$$/  always_ff @(posedge clk) locate_y_lower <= reference_y_lower;\n\n&/' \
+	  $(ECO_SOURCE)/rtl/group_tiles.sv > $@.new
+	@if [ $$(diff $(ECO_SOURCE)/rtl/group_tiles.sv $@.new | grep -c "^[<>]") -ne 3 ]; then \
+	  echo "locate-hold-fault: the case did not move exactly the locate_y_lower load"; exit 1; fi
+	@mv $@.new $@
+
+$(LOCATE_FAULT_DIR)/build/$(BENCH_TOP): $(LOCATE_FAULT_RTL) $(GRADE_TB) $(BENCH_CELLS)
+	@mkdir -p $(LOCATE_FAULT_DIR)/build
+	@$(call sim_build,$(BENCH_TOP),$(LOCATE_FAULT_DIR)/build,$(BENCH_CELLS) $(LOCATE_FAULT_RTL) $(GRADE_TB),$(BENCH_DEFINES)) \
+	  > $(LOCATE_FAULT_DIR)/build.log 2>&1 || { tail -30 $(LOCATE_FAULT_DIR)/build.log; exit 1; }
+
+locate-hold-fault: $(LOCATE_FAULT_DIR)/build/$(BENCH_TOP)
+	@$< +test=stress +seed=1 +period_ns=$(GRADE_PERIOD) > $(LOCATE_FAULT_DIR)/stress.log 2>&1; \
+	  last=$$(grep -v "^- " $(LOCATE_FAULT_DIR)/stress.log | tail -n 1); \
+	  echo "locate-hold-fault: stress ends with $$last"; \
+	  [ "$$last" = "BENCH FAIL" ] || exit 1
+	@grep -m 3 "^ERROR .* read master: read of " $(LOCATE_FAULT_DIR)/stress.log \
+	  || { echo "locate-hold-fault: the run failed for another reason"; exit 1; }
+	@if grep "^ERROR" $(LOCATE_FAULT_DIR)/stress.log | grep -v -e "read master: read of " -e "stress: strip45: " -e "memory: strip45: "; then \
+	  echo "locate-hold-fault: the run failed for another reason too"; exit 1; fi
+	@echo "locate-hold-fault: a locate stage that reloads while held is caught"

@@ -476,6 +476,9 @@ target                      input                                             re
                             run                                               decided at 62, "read issue: not reached"
 ``reset-entry-fault``       the grade's RTL with ``wr_axi_wvalid`` taken      "reset entry: W transfer at the clk edge
                             from the packer without its ``rst`` gate          3 after rst_n fell"
+``locate-hold-fault``       ``locate_y_lower`` loaded in every cycle in a     stress fails in its held-writes
+                            copy of ``group_tiles.sv`` (mutant 95)            ``strip45`` pass on a read that the pass
+                                                                              does not need
 ==========================  ================================================  ==========================================
 
 Release 2.1's decision (``outstanding_next < 64``) presented addresses on
@@ -505,17 +508,23 @@ mutants, general draw           29 of 30
 mutants, control logic          19 of 20
 ==============================  ======================
 
-The grade's draw differs from the base's. Its survivors are mutant 12 of the
-general draw, bit 5 of ``number[379]`` of the lock table inverted
+The grade's draw differs from the base's. Its survivors were mutant 12 of
+the general draw, bit 5 of ``number[379]`` of the lock table inverted
 (``lock_table.sv`` line 46), and mutant 95 of control logic, ``advance &&
-in_valid`` of ``group_tiles.sv`` (line 156) stuck at 1. They are the
-mutants that ``more/lock_held`` and ``more/window_row128`` catch at four
-lanes (section 4). ``more/lock_held`` does not reach its lock wait at three
-lanes (section 6.4). The grade's two survivors have not been studied at the
-ports, and no case has been added for them.
+in_valid`` of ``group_tiles.sv`` (line 156) stuck at 1. The stress run gained
+two passes at the grade (``runs/grade_3_mutants.rst``). ``strip45`` with the
+writes held stops the prefetcher's window while the locate stage holds a
+group just above source row 128, and catches mutant 95 by a read that the
+pass does not need (``make locate-hold-fault``). ``more/lock_held`` run again
+with a read latency of 15 cycles passes, but does not catch mutant 12. At
+three lanes every lock that the runs meet has passed by more than the 32
+groups that the inverted bit is worth, so the mutant can at most delay a
+fill, and no run bounds a pass's cycles that tightly. Mutant 12 stays a
+survivor. With the two passes the draws catch 29 of 30 and 20 of 20
+(``--only bench,mutants``).
 
 ``make ci DESIGN=islander_eis_1200 CI_CHECKS=design,bench`` runs the grade
 in CI. It runs the sign-off command's design and bench checks on the patched
 copy, the flow through placement with its checks, the floorplan check and its
 fault case, the equivalence proof of the placed netlist, the early sign-off
-on the placed DEF, and the three fault cases of section 7.3.
+on the placed DEF, and the four fault cases of section 7.3.

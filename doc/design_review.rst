@@ -796,11 +796,12 @@ The findings and their cover are listed below.
    * - SG-4
      - The base's 30 um SoC grid pitch, scaled by the grade's macro power
        of 3.4 against 3.0 mW, drops 3.39% on VDD, above the 3% limit.
-     - moderate
+     - minor
      - The grade is judged on the 20 um grid, and the widest pitch is
        derived again at about 25 um (specification section 16.4).
      - The 20 um grid in the sign-off configuration
-       (``signoff/islander_eis_1200.soc_grid.toml``) and the 25 um run,
+       (``signoff/islander_eis_1200.soc_grid.toml``, VDD 2.46%, VSS 1.94%,
+       ``runs/grade_2_signoff.rst``) and the 25 um run,
        ``make ir-wide-grid DESIGN=islander_eis_1200`` (VDD 2.92%, VSS
        2.40%).
    * - SG-5

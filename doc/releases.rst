@@ -22,6 +22,9 @@ revision, whose RTL holds that change and which is laid out anew. Release
 2.1 is metal revision 1 on release 2.0's base layers, made in metal alone on
 its routed databases, with its RTL change as a patch applied to a copy, so
 that make still rebuilds release 2.0 from its frozen RTL and scripts.
+Release 3.0 adds a third level, the 1.2 GHz speed grade, laid out anew from
+a copy that takes release 2.1's patches and its own, so that every earlier
+level still builds from the same checkout.
 
 A release that main no longer builds is built from its commit: check out the
 commit named in the table and run the release run's commands given in its
@@ -37,7 +40,8 @@ The table lists every release, newest first.
 =======  ===========  ============  ==========================  ==========
 release  built        record        run record                  date
 =======  ===========  ============  ==========================  ==========
-2.1      ``806b4a3``  see below     ``runs/release_2_1.rst``    2026-12-23
+3.0      ``be39b59``  see below     ``runs/release_3_0.rst``    2026-12-23
+2.1      ``806b4a3``  ``2a4834e``   ``runs/release_2_1.rst``    2026-12-23
 2.0      ``49ef6e8``  ``a2bd530``   ``runs/release_2_0.rst``    2026-12-22
 1.3      ``b2aafc2``  ``f69d41e``   ``runs/release_1_3.rst``    2026-12-22
 1.2      ``2592902``  ``e591c4f``   ``runs/release_1_2.rst``    2026-12-22
@@ -46,13 +50,32 @@ release  built        record        run record                  date
 =======  ===========  ============  ==========================  ==========
 
 The record commit of the newest release is the commit that adds its run
-record, which ``git log --diff-filter=A -- runs/release_2_1.rst`` names. It
+record, which ``git log --diff-filter=A -- runs/release_3_0.rst`` names. It
 is written into this table by the next release.
 
 2 Changes
 =========
 
-2.1 Release 2.1
+2.1 Release 3.0
+---------------
+
+The 1.2 GHz speed grade ``islander_eis_1200`` (specification section 16), a
+new base-layer revision laid out anew at 833 ps in the base's outline and
+pins, with release 2.1's function and ``ID`` 0x45495330. Its RTL and bench
+are release 2.1's patched copy with the grade's own patches in
+``grade_1200/``, so that ``rtl/`` and ``tb/`` stay as released and release
+2.1's levels rebuild unchanged. The read issue decision takes the registered
+count of outstanding reads, so that ``rd_axi_rvalid`` and ``rd_axi_arready``
+no longer reach it, and a read beat frees its slot one cycle later. The
+grade's bench checks that latency, and two passes added to its stress run
+catch one of the two mutants that its first draw left. The first layout met
+every bar of sign-off with the base's layout settings
+(``runs/grade_1_placement.rst``, ``runs/grade_2_signoff.rst``), and a 25 um
+SoC grid keeps both rails within 3% (``doc/design_review.rst`` SG-1 to
+SG-5). The levels of release 2.1 are unchanged and rebuild equal in the
+release checkout.
+
+2.2 Release 2.1
 ---------------
 
 Metal revision 1 on the base layers of release 2.0, at both levels
@@ -71,7 +94,7 @@ state the reset entry per domain, the lane range and the frame limits
 (``doc/design_review.rst`` FR-1 to FR-3, MR-1 to MR-7 and R9-1). The metal
 trial's files left main and build from commit ``a2bd530``.
 
-2.2 Release 2.0
+2.3 Release 2.0
 ---------------
 
 A new base-layer revision of both levels (specification section 14). The
@@ -89,7 +112,7 @@ has a bench of its own, and the cases added for the four-lane survivors
 assert that they reach their conditions (``doc/design_review.rst`` R8-1 to
 R8-5 and RS-1 to RS-5). The ECO levels of release 1.3 left main.
 
-2.3 Release 1.3
+2.4 Release 1.3
 ---------------
 
 A functional ECO on both released blocks of release 1.2. The read-only
@@ -109,7 +132,7 @@ clock insertion are those of release 1.2; the Liberty, netlist, extraction
 and GDS change (``doc/integration.rst`` section 11, ``doc/design_review.rst``
 R7-1 to R7-4 and CAP-1 to CAP-7).
 
-2.4 Release 1.2
+2.5 Release 1.2
 ---------------
 
 A release of two levels from the same frozen RTL. The base ``islander_eis``
@@ -123,7 +146,7 @@ stage stops on any unexpected warning of the merge, and the setup loss from
 release 1.0 to 1.1 is traced to one input path (``doc/design_review.rst``,
 R6-1 to R6-3, and DV-1 to DV-5 for the derivative's plan).
 
-2.5 Release 1.1
+2.6 Release 1.1
 ---------------
 
 A recovery release with the RTL unchanged. The scan chains are ordered by the
@@ -138,7 +161,7 @@ by commits in this log, and the hold section of the clock report explains why
 its func and shift figures agree and adds the scan hops alone
 (``doc/design_review.rst``, R5-1 to R5-3).
 
-2.6 Release 1.0
+2.7 Release 1.0
 ---------------
 
 First release. The routed block, its hand-off views, clock report and view

@@ -50,3 +50,5 @@ release_2_1,RTL 2.0 LANES 4 metal revision 1,12_metal1,32.1,0.0,2.3,0,0,11149.1,
 grade_1_placement,RTL 2.1 LANES 3 grade patch,7_place,-120.6,-356.9,n/a,n/a,n/a,10225.5,55.6,first placement at 833 ps; six ends fail on the fill path and a lane product; repaired after the tree (10.7 ps)
 grade_1_placement,RTL 2.1 LANES 3 grade patch,11_eco,26.1,0.0,3.3,0,0,10451.7,56.1,routed with the base's settings; sign-off slack and electrical pass; every port at least 38.9 ps SS and 13.3 ps FF
 grade_2_signoff,RTL 2.1 LANES 3 grade patch,11_eco,26.1,0.0,3.3,0,0,10451.7,56.1,SIGNOFF PASS with --record (29 passed); mutants 29 of 30 and 19 of 20
+grade_3_mutants,RTL 2.1 LANES 3 grade patch,11_eco,26.1,0.0,3.3,0,0,10451.7,56.1,bench and mutants only: two stress passes added; mutants 29 of 30 and 20 of 20; mutant 12 survives
+release_3_0,RTL 2.1 LANES 3 grade patch,11_eco,26.1,0.0,3.3,0,0,10451.7,56.1,grade: SIGNOFF PASS with --release (30 passed: record included); own scripts pass (38); release 2.0 and 2.1 rebuilt equal; built commit be39b59

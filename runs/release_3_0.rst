@@ -82,28 +82,28 @@ release 2.1 (``runs/release_2_1.rst``). Rates are samples a cycle on the
 45 degree strip (workload) and in the warm run, and in Gsample/s at each
 level's clock.
 
-===================================  =========================  =========================
-figure                               ``islander_eis_metal1``    ``islander_eis_1200``
-===================================  =========================  =========================
-clk period                           943 ps (1.06 GHz)          833 ps (1.20 GHz)
-setup slack, SS                      40.0 ps                    26.1 ps
-hold slack, SS and FF                1.9 ps                     3.3 ps
-smallest port setup slack, SS        51.2 ps, ``rd_axi_rvalid``  38.9 ps, ``rd_axi_rvalid``
-smallest port hold slack, SS         27.5 ps, ``wr_axi_bvalid``  36.0 ps, ``wr_axi_bvalid``
-smallest port hold slack, FF         11.3 ps, ``scan_in[5]``    13.3 ps, ``scan_in[7]``
-SLVT share of cells                  8.2%                       14.0%
-clk insertion, SS                    301.4 ps                   308.5 ps
-clk skew, SS                         46.4 ps                    60.3 ps
-hold buffers                         0.85% (1,185)              0.88% (1,273)
-idle standard-cell power             11.1%                      11.5%
-IR drop, 20 um grid                  VDD 2.22%, VSS 1.75%       VDD 2.46%, VSS 1.94%
-IR drop, 25 um grid                  not run                    VDD 2.92%, VSS 2.40%
-cells, sign-off command's count      54,541                     55,418
-die                                  43,745 um2                 43,745 um2
-strip45 rate                         2.335 a cycle, 2.48 GS/s   2.339 a cycle, 2.81 GS/s
-warm rate                            2.902 a cycle, 3.08 GS/s   2.902 a cycle, 3.48 GS/s
-mutants, general and control         27 of 30, 20 of 20         29 of 30, 20 of 20
-===================================  =========================  =========================
+===============================  ==========================  ==========================
+figure                           ``islander_eis_metal1``     ``islander_eis_1200``
+===============================  ==========================  ==========================
+clk period                       943 ps (1.06 GHz)           833 ps (1.20 GHz)
+setup slack, SS                  40.0 ps                     26.1 ps
+hold slack, SS and FF            1.9 ps                      3.3 ps
+smallest port setup slack, SS    51.2 ps, ``rd_axi_rvalid``  38.9 ps, ``rd_axi_rvalid``
+smallest port hold slack, SS     27.5 ps, ``wr_axi_bvalid``  36.0 ps, ``wr_axi_bvalid``
+smallest port hold slack, FF     11.3 ps, ``scan_in[5]``     13.3 ps, ``scan_in[7]``
+SLVT share of cells              8.2%                        14.0%
+clk insertion, SS                301.4 ps                    308.5 ps
+clk skew, SS                     46.4 ps                     60.3 ps
+hold buffers                     0.85% (1,185)               0.88% (1,273)
+idle standard-cell power         11.1%                       11.5%
+IR drop, 20 um grid              VDD 2.22%, VSS 1.75%        VDD 2.46%, VSS 1.94%
+IR drop, 25 um grid              not run                     VDD 2.92%, VSS 2.40%
+cells, sign-off command's count  54,541                      55,418
+die                              43,745 um2                  43,745 um2
+strip45 rate                     2.335 a cycle, 2.48 GS/s    2.339 a cycle, 2.81 GS/s
+warm rate                        2.902 a cycle, 3.08 GS/s    2.902 a cycle, 3.48 GS/s
+mutants, general and control     27 of 30, 20 of 20          29 of 30, 20 of 20
+===============================  ==========================  ==========================
 
 The grade's port figures are read from the sign-off command's SS and FF
 tables of the ``rst_n``, ``ring_rst_n`` and ring ports aside, whose budgets

@@ -7,6 +7,7 @@ kit = "asap7"
 cells = 100000
 
 [limits]
+size_ratio = 1.0
 ir_drop_pct = 3
 
 # Signals on M1 to M7; M8 and M9 carry the SoC grid

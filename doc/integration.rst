@@ -176,7 +176,7 @@ fakerams are not real memories.
 ============
 
 The block's rates at 1.06 GHz are given below from the testbench, which
-counts output samples over the cycles of a pass.
+counts output samples over the intervals stated after the table.
 
 =============================  ===========================  ==================
 case                           rate                         required
@@ -186,6 +186,15 @@ case                           rate                         required
 0 degrees, warm cache          2.902 samples a cycle        2.909 at three
 (``+test=warm``)                                            lanes
 =============================  ===========================  ==================
+
+For the 45 degree strip, each read is answered 128 clk cycles after its
+address, addresses and beats are taken at once, and each write response comes
+8 cycles after the burst's last beat. Its samples are counted from the START
+packet's last ring byte to the last write response. The warm case is a pass at
+0 degrees with ``SCALE`` 1/16, a 256 x 32 output strip over a 32 x 16 source,
+and reads answered 16 cycles after their address. It is timed over six output
+tiles, from the first burst of tile 1 to the first burst of tile 7, counting
+tiles from 0.
 
 The peak is ``32 / ceil(32 / LANES)`` samples a cycle, four at the four lanes
 first planned and 2.909 at the three lanes that the size rule chose

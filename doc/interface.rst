@@ -105,7 +105,8 @@ index  name              type  release  reset       fields
 =====  ================  ====  =======  ==========  ===================================================
 0      ID                RO    1.0      0x45495321  bits 31:8 the block code 0x454953, bits 7:4 the
                                                     base-layer revision, bits 3:0 the metal revision
-1      CONTROL           WO    1.0      0           bit 0 START, bit 1 ABORT (write 1 to act)
+1      CONTROL           WO    1.0      0           bit 0 START, bit 1 ABORT (write 1 to act),
+                                                    reads as zero
 2      STATUS            RO,   1.0      0x02        bit 0 BUSY, bit 1 SWEEP, bit 2 ABORTING, bit 3 DONE,
                          W1C                        bit 4 RD_ERROR, bit 5 WR_ERROR, bit 6 IDLE,
                                                     bit 7 ABORTED
@@ -120,8 +121,10 @@ index  name              type  release  reset       fields
                                                     0 to 8,191 (the whole field)
 9      PLANE             RW    1.0      0           bits 1:0, 0 for Y, 1 for Cb, 2 for Cr
 10     SCALE             RW    1.0      0x10000     bits 16:0, unsigned Q.16
-11     CENTER_X          RW    1.0      0           signed Q.16, 0 to 2^29 - 1
-12     CENTER_Y          RW    1.0      0           signed Q.16, 0 to 2^29 - 1
+11     CENTER_X          RW    1.0      0           bits 31:0, signed Q.16. A pass takes 0 to
+                                                    2^29 - 1
+12     CENTER_Y          RW    1.0      0           bits 31:0, signed Q.16. A pass takes 0 to
+                                                    2^29 - 1
 13     ROLL_CTRL         RW    1.0      0           bit 0 MANUAL; bit 1 RESTART (write 1, reads 0)
 14     ROLL_MANUAL       RW    1.0      0           bits 19:0, binary angle
 15     ROLL_OFFSET       RW    1.0      0           bits 19:0, binary angle
@@ -129,7 +132,7 @@ index  name              type  release  reset       fields
 17     GYRO_K            RW    1.0      0           bits 15:0, 2^-44 radian per LSB per tick
 18     RATE_K            RW    1.0      0           bits 15:0, 2^-28 binary angle per LSB per tick
 19     HIST_DECIMATION   RW    1.0      0           bits 3:0
-20     FRAME_T0          RW    1.0      0           timestamp of source row 0
+20     FRAME_T0          RW    1.0      0           bits 31:0, timestamp of source row 0
 21     ROW_TIME          RW    1.0      0           bits 23:0, ticks per luma row in Q.8
 22     ROLL              RO    1.0      0           bits 19:0, roll of the latest IMU beat
 23     CAPABILITY        RO    1.3      3 or 4      bits 3:0 the lane count, 3 at islander_eis and
@@ -193,6 +196,15 @@ and ABORTING is set. STATUS is 0x02 during the sweep that follows a reset and
 0x40 after it. At the nominal clocks the ring node refuses accesses until after
 that sweep, so the first read that is accepted returns 0x40.
 
+``DONE`` is set and ``BUSY`` falls at the second clk edge after the edge that
+takes the pass's last write response. ``RD_ERROR`` and ``WR_ERROR`` are set at
+the edge after the handshake that carries the error response. ``ABORTED`` is
+set, and ``BUSY`` and ``ABORTING`` fall, at the edge after the last
+outstanding read beat or write response is taken, or at the edge after
+``ABORTING`` is set where no address is presented and nothing is outstanding.
+The bits that an accepted START or ABORT sets or clears have changed before
+the node sends the write's answer.
+
 The pass registers (3 to 15, 20 and 21) are shadowed. The filter registers
 (``ALPHA``, ``GYRO_K``, ``RATE_K`` and ``HIST_DECIMATION``) are live.
 
@@ -247,6 +259,10 @@ addressed to the node becomes a response. RESPONSE is set, REFUSED tells whether
 the access was refused, and the data bytes carry the register value for a read
 and the written value for a write. The response leaves as six bytes with
 ``ring_out_valid`` high, then ``ring_out_valid`` falls for at least one cycle.
+Outside a reset and at the nominal clocks, the answer's first byte is on
+``ring_out_data`` in the sixth ``ring_clk`` cycle after the cycle of the
+request's last byte, and its sixth byte in the eleventh. A packet that the node
+refuses at once or passes on starts to leave in the second cycle.
 
 The node starts to take a packet only on a byte whose ``ring_in_valid`` follows
 a cycle with ``ring_in_valid`` low. The node samples ``ring_in_valid`` during its
@@ -286,6 +302,13 @@ bits     field
 ``imu_ready`` is high when the two-entry buffer has room and the clk domain is
 out of reset.
 
+``ROLL`` shows a beat's roll at most 147 clk edges after the edge that takes
+the beat, and every query accepted after that change sees the beat's history
+entry where one is stored. The longest wait is behind one earlier beat and two
+history queries that each search all 16 entries (:doc:`specification` section
+11.2). The bound holds at any IMU rate, because ``imu_ready`` is low while the
+buffer is full.
+
 5 AXI4 masters
 ==============
 
@@ -295,9 +318,11 @@ out of reset.
 Each read is one beat of 16 bytes (``arlen`` 0, ``arsize`` 4), with ``arid``
 0, so the interconnect returns the beats in order. At most 64 reads are
 outstanding. Reads are issued tile by tile, tile rows in order, along the
-path of the output groups. ``rd_axi_rready`` is low in reset (section 6), while no read is
-outstanding, and while the fill path is full. A read beat with a response other than OKAY is written to
-the cache like any other and sets ``STATUS.RD_ERROR``.
+path of the output groups. ``rd_axi_rready`` is low in reset (section 6), while
+no read is outstanding, and while the fill path is full and cannot be written,
+which is at most the cycle after a beat is taken (:doc:`specification` section
+5.8). A read beat with a response other than OKAY is written to the cache like
+any other and sets ``STATUS.RD_ERROR``.
 
 The levels of release 2.1 present a new address in cycle k+1 only while the
 count of outstanding reads after the AR and R handshakes of cycle k is below
@@ -377,7 +402,10 @@ network's ports to the block. Release 2.1 does not change this rule.
 
 The clk domain's reset is passed to the ring node, which refuses every access
 while the clk domain is in reset and for at least three ``ring_clk`` periods
-after the ring node has seen the reset end. The clk side ignores requests until
+after the ring node has seen the reset end. It can still refuse a request whose
+last byte it takes at the seventh ``ring_clk`` edge after R2 of clk, or at the
+fifth where ``rst_n`` was low for at least 40 ns. A request whose last byte
+comes later is not refused for the reset. The clk side ignores requests until
 the ring node has acknowledged the reset, and after that until it has seen the
 request low. A request that the node raised before it saw the reset is
 therefore refused and has no effect. A request that the node is waiting on when

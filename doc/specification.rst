@@ -217,9 +217,11 @@ binary angle per tick.
 ---------------------
 
 The estimator keeps the last 16 history entries of ``(ts, roll, rate)``. It
-stores the first beat after the filter starts and then every
-``(HIST_DECIMATION + 1)``-th beat. The ``ROLL`` status register always shows
-the roll of the latest beat.
+stores the first beat after the filter starts, and then each beat that follows
+at least ``HIST_DECIMATION`` unstored beats since the last stored one, with
+``HIST_DECIMATION`` as read when that beat starts. A value lowered to at most
+the number of beats skipped so far therefore stores the next beat. The
+``ROLL`` status register always shows the roll of the latest beat.
 
 ``roll_at(t)`` takes the newest entry ``k`` whose timestamp is not after ``t``,
 that is with ``(t - ts_k) mod 2^32 < 2^31``. Where no entry qualifies, it takes
@@ -249,8 +251,10 @@ four products, so the table is filled one row at a time. The table is refilled
 only after both steppers have delivered the last group of the previous strip.
 A strip therefore starts with a bubble of 1,150 to 1,700 cycles with estimated
 roll, where the query and the 17-cycle CORDIC of each row dominate, and of about
-384 cycles with manual roll. A pass with ``OW`` or ``OH`` zero produces no
-groups or AXI transfers, and the packer ends it with DONE a few cycles after
+384 cycles with manual roll. These figures count the table fill alone, from the
+delivery of the previous strip's last group to the table's last row, and bind
+nothing at the ports. A pass with ``OW`` or ``OH`` zero produces no groups or
+AXI transfers, and the packer ends it with DONE three cycles after
 ``pass_start``.
 
 Two position steppers walk the same sequence of groups over the table. The

@@ -36,29 +36,40 @@ SIGNOFF_SCRIPTS = clock-report clock-report-fault check-floorplan check-floorpla
                   front-gate front-gate-fault bench-reach-fault patch-fault $(GRADE_SCRIPTS)
 endif
 
-# ECO levels: a released level with a metal-only change on its routed DEF (make ... ECO=metal1).
-# The released level still builds in its own folder and is the ECO's start; the patched sources,
-# their synthesis and the metal-only stage go to build/LEVEL, and that stage is the level's last, so
-# that the reports, views and checks behind it read the changed block.
+# ECO levels: a released level with a metal-only change on its routed DEF (make ... ECO=metal1 or
+# ECO=metal2, and ECO=metal1 at the grade). The start level still builds in its own folder: the
+# released level for a first metal revision, and the level of the revision before for a later one.
+# The patched sources, their synthesis and the metal-only stage go to build/LEVEL, and that stage is
+# the level's last, so that the reports, views and checks behind it read the changed block. Each
+# revision's patches apply after those of the revisions before it.
 ECO          ?=
-ECOS         := metal1
+ECOS         := metal1 metal2
 ifneq ($(ECO),)
 ifeq ($(filter $(ECO),$(ECOS)),)
 $(error ECO must be one of $(ECOS))
 endif
 ifneq ($(GRADE_DIR),)
-$(error a speed grade takes no ECO)
+ifneq ($(ECO),metal1)
+$(error a speed grade takes ECO=metal1 alone)
 endif
-LEVEL        := $(DESIGN)_$(ECO)
-FROZEN_BUILD := $(BUILD)
-BUILD        := build/$(LEVEL)
-DESIGN_JSON  := designs/$(LEVEL).json
-ECO_DIR      := eco/$(subst metal,metal_,$(ECO))
-override FINAL_STAGE      := 12_$(ECO)
+ECO_DIRS       := $(GRADE_DIR)/metal_1
+else
+ECO_DIRS       := eco/metal_1 $(if $(filter metal2,$(ECO)),eco/metal_2)
+endif
+ECO_DIR        := $(lastword $(ECO_DIRS))
+SOURCE_PATCHES := $(SOURCE_PATCHES) $(foreach dir,$(ECO_DIRS),$(sort $(wildcard $(dir)/*.patch)))
+ECO_PREVIOUS   := $(if $(filter metal2,$(ECO)),metal1)
+LEVEL          := $(DESIGN)_$(ECO)
+RELEASED_BUILD := $(BUILD)
+FROZEN_BUILD   := $(if $(ECO_PREVIOUS),build/$(DESIGN)_$(ECO_PREVIOUS),$(BUILD))
+FROZEN_STAGE   := $(if $(ECO_PREVIOUS),12_$(ECO_PREVIOUS),11_eco)
+BUILD          := build/$(LEVEL)
+DESIGN_JSON    := designs/$(LEVEL).json
+override FINAL_STAGE      := $(if $(ECO_PREVIOUS),13,12)_$(ECO)
 override TREE_STAGES      := $(FINAL_STAGE)
 override CLOCK_STAGES     := $(FINAL_STAGE)
 override VIEWS_COMMIT_DIR := views/$(LEVEL)
-METAL_START    := $(FROZEN_BUILD)/flow/11_eco.def
+METAL_START    := $(FROZEN_BUILD)/flow/$(FROZEN_STAGE).def
 METAL_REWIRING := $(ECO_DIR)/$(DESIGN).tcl
 SIGNOFF_SCRIPTS  = clock-report clock-report-fault clock-compare clock-compare-fault own-checks own-faults \
                    soc-feed-points-check soc-feed-points-fault hold-branches hold-branches-fault \
@@ -67,7 +78,7 @@ SIGNOFF_SCRIPTS  = clock-report clock-report-fault clock-compare clock-compare-f
                    cases-check cases-check-fault setup-paths-fault pin-compare pin-compare-fault \
                    spare-cells spare-cells-fault revision-cells revision-cells-fault \
                    front-gate front-gate-fault bench-reach-fault patch-fault \
-                   metal-held metal-held-fault metal-rewire-fault metal-drc-fault $(ECO_SCRIPTS)
+                   metal-held metal-held-fault metal-rewire-fault metal-drc-fault $(ECO_SCRIPTS) $(GRADE_SCRIPTS)
 else
 LEVEL        := $(DESIGN)
 endif
@@ -83,7 +94,7 @@ SOURCE_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD
 all: place
 
 help:
-	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes select-paths setup-paths gds-fault cases-check pin-compare spare-cells revision-cells front-gate patch bench-lanes reset-entry-fault read-issue-fault ci signoff own-checks own-faults (DESIGN=islander_eis, islander_eis_l4 or islander_eis_1200, ECO=metal1 for the ECO levels of the first two)"
+	@echo "targets: bench model model-faults model-test cases synth floorplan place check-floorplan equivalence early route gds clock-report views views-commit hold-census hold-estimates power-classes select-paths setup-paths gds-fault cases-check pin-compare spare-cells revision-cells front-gate patch bench-lanes reset-entry-fault read-issue-fault ci signoff own-checks own-faults (DESIGN=islander_eis, islander_eis_l4 or islander_eis_1200; ECO=metal1 or metal2 for the ECO levels of the first two, ECO=metal1 for the grade's)"
 
 -include $(wildcard tools/*.mk)
 -include flow/flow.mk
@@ -114,14 +125,15 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 CI_CHECKS      ?= lock,design,bench,coverage,mutants
 
 # The base level runs the models, the lock and its own checks; the derivative then runs its
-# bench, coverage, mutants and flow through placement, and each ECO level its patched bench, the
-# early sign-off of its patched synthesis and the ECO's own short checks (ECO_CI). Each released
-# level also runs the front gate bench and the fault cases of the gate and of the bench's reach
-# assertions. The speed grade runs its patched bench, its flow through placement with the early
-# sign-off of the placed design, and its own fault cases (GRADE_CI).
+# bench, coverage, mutants and flow through placement, and the last ECO level of each its patched
+# bench, the early sign-off of its patched synthesis and the ECO's own short checks (ECO_CI). Each
+# released level also runs the front gate bench and the fault cases of the gate and of the bench's
+# reach assertions. The speed grade runs its patched bench, its flow through placement with the
+# early sign-off of the placed design, and its own fault cases (GRADE_CI), and its ECO level as the
+# other ECO levels, with the grade's fault cases too.
 .PHONY: ci signoff-ci ci-derivatives ci-benches ci-ecos ci-grades early-netlist
 ifneq ($(ECO),)
-ci: signoff-ci early-netlist $(ECO_CI)
+ci: signoff-ci early-netlist $(ECO_CI) $(if $(GRADE_DIR),$(GRADE_CI))
 else ifneq ($(GRADE_DIR),)
 ci: signoff-ci flow-ci $(GRADE_CI)
 else ifeq ($(DESIGN),islander_eis)
@@ -136,11 +148,12 @@ ci-derivatives:
 	$(MAKE) --no-print-directory ci DESIGN=islander_eis_l4 CI_CHECKS=design,bench,coverage,mutants
 
 ci-ecos:
-	$(MAKE) --no-print-directory ci DESIGN=islander_eis ECO=metal1 CI_CHECKS=design,bench
-	$(MAKE) --no-print-directory ci DESIGN=islander_eis_l4 ECO=metal1 CI_CHECKS=design,bench
+	$(MAKE) --no-print-directory ci DESIGN=islander_eis ECO=metal2 CI_CHECKS=design,bench
+	$(MAKE) --no-print-directory ci DESIGN=islander_eis_l4 ECO=metal2 CI_CHECKS=design,bench
 
 ci-grades:
 	$(MAKE) --no-print-directory ci DESIGN=islander_eis_1200 CI_CHECKS=design,bench
+	$(MAKE) --no-print-directory ci DESIGN=islander_eis_1200 ECO=metal1 CI_CHECKS=design,bench
 
 signoff-ci: $(if $(ECO)$(GRADE_DIR),patch)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci -j $(THREADS)

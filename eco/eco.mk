@@ -5,10 +5,11 @@
 # A speed grade builds from the same kind of patched copy, with release 2.1's patches and its own.
 ifneq ($(ECO)$(GRADE_DIR),)
 
-ECO_PATCHES      := $(if $(GRADE_DIR),$(SOURCE_PATCHES),$(sort $(wildcard $(ECO_DIR)/*.patch)))
+ECO_PATCHES      := $(SOURCE_PATCHES)
 ECO_SOURCE       := $(BUILD)/src
 ECO_SOURCE_STAMP := $(BUILD)/src.sha256
 FROZEN_FLOW_DIR  := $(FROZEN_BUILD)/flow
+RELEASED_FLOW_DIR := $(RELEASED_BUILD)/flow
 
 # ---------------------------------------------------------------- patched copy
 # The released RTL and testbench are copied and patched in the build folder. A hunk that does not
@@ -62,12 +63,13 @@ endif
 
 ifneq ($(ECO),)
 
-# ---------------------------------------------------------------- released database
-# The released level is brought up to date in its own folder by its own rules, and its routed DEF
-# is the stage's start, whose content the stage's stamp holds.
+# ---------------------------------------------------------------- start database
+# The start level (the released level, or the revision before) is brought up to date in its own
+# folder by its own rules, and its routed DEF is the stage's start, whose content the stage's stamp
+# holds.
 .PHONY: frozen
 frozen:
-	@$(MAKE) --no-print-directory route views DESIGN=$(DESIGN) ECO=
+	@$(MAKE) --no-print-directory route views DESIGN=$(DESIGN) ECO=$(ECO_PREVIOUS)
 
 $(FLOW_DIR)/$(FINAL_STAGE).sha256: frozen $(FLOW_DIR)/synth.sha256
 
@@ -130,20 +132,20 @@ metal-drc-fault: $(FINAL_DEF)
 	@echo "metal-drc-fault: the short is caught"
 
 # ---------------------------------------------------------------- clock against the release
-# Every clock sink of the changed block must arrive within 1 ps of the released block's at both
-# corners, since the SoC balances to the released insertion.
+# Every clock sink of the changed block must arrive within 1 ps of the start block's at both
+# corners, since the SoC balances to the insertion of the block that it holds.
 CLOCK_COMPARE        = python3 scripts/clock_compare.py --tolerance 1.0
 CLOCK_COMPARE_FAULTS := $(FLOW_DIR)/tests/clock_compare
 CLOCK_CHANGED        := $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_slow.tsv $(FLOW_DIR)/reports/clock_$(FINAL_STAGE)_fast.tsv
 
 # compare_pairs(slow changed, fast changed)
-compare_pairs = --released $(FROZEN_FLOW_DIR)/reports/clock_11_eco_slow.tsv --changed $(1) \
-                --released $(FROZEN_FLOW_DIR)/reports/clock_11_eco_fast.tsv --changed $(2)
+compare_pairs = --released $(FROZEN_FLOW_DIR)/reports/clock_$(FROZEN_STAGE)_slow.tsv --changed $(1) \
+                --released $(FROZEN_FLOW_DIR)/reports/clock_$(FROZEN_STAGE)_fast.tsv --changed $(2)
 
 .PHONY: clock-compare clock-compare-fault clock-released
 clock-released:
-	@$(MAKE) --no-print-directory $(FROZEN_FLOW_DIR)/reports/clock_11_eco_slow.tsv \
-	  $(FROZEN_FLOW_DIR)/reports/clock_11_eco_fast.tsv DESIGN=$(DESIGN) ECO=
+	@$(MAKE) --no-print-directory $(FROZEN_FLOW_DIR)/reports/clock_$(FROZEN_STAGE)_slow.tsv \
+	  $(FROZEN_FLOW_DIR)/reports/clock_$(FROZEN_STAGE)_fast.tsv DESIGN=$(DESIGN) ECO=$(ECO_PREVIOUS)
 
 clock-compare: $(CLOCK_CHANGED) clock-released
 	@$(CLOCK_COMPARE) $(call compare_pairs,$(word 1,$^),$(word 2,$^)) | tee $(FLOW_DIR)/reports/clock_compare.txt
@@ -167,6 +169,6 @@ clock-compare-fault: $(CLOCK_CHANGED) clock-released
 	@echo "clock-compare-fault: the late register and the lost sink are caught"
 
 # ---------------------------------------------------------------- the ECO's own checks
--include $(wildcard $(ECO_DIR)/*.mk)
+-include $(foreach dir,$(ECO_DIRS),$(wildcard $(dir)/*.mk))
 
 endif

@@ -6,7 +6,7 @@ CENSUS_STAGE ?= $(FINAL_STAGE)
 CENSUS_DIR   ?= $(BUILD)/census/$(CENSUS_STAGE)
 HOLD_CENSUS   = python3 scripts/hold_census.py
 # The stage DEFs that tell when each hold buffer came are the released level's at an ECO level.
-CENSUS_FLOW  ?= $(if $(ECO),$(FROZEN_FLOW_DIR),$(FLOW_DIR))
+CENSUS_FLOW  ?= $(if $(ECO),$(RELEASED_FLOW_DIR),$(FLOW_DIR))
 
 .PHONY: hold-census hold-census-fault
 hold-census: $(CENSUS_DIR)/hold_buffers.tsv

@@ -9,7 +9,7 @@ OWN_DEF     ?= $(FLOW_DIR)/7_place.def
 OWN_NETLIST ?= $(FLOW_DIR)/7_place.v
 OWN_SPEF    ?=
 # An ECO level keeps the released chains, whose report the released flow wrote.
-OWN_CHAINS  ?= $(if $(ECO),$(FROZEN_FLOW_DIR),$(FLOW_DIR))/reports/scan_chains_cts.txt
+OWN_CHAINS  ?= $(if $(ECO),$(RELEASED_FLOW_DIR),$(FLOW_DIR))/reports/scan_chains_cts.txt
 
 # The placed netlist comes from the stage that writes the equivalence netlist, so the default
 # netlist is never older than the placement.

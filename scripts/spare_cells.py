@@ -254,14 +254,15 @@ def measure(arguments):
 
     # Completeness, ties and open outputs
     used = set()
-    if arguments.used:
+    for path in arguments.used or []:
         try:
-            with open(arguments.used) as handle:
-                used = {line.split()[1] for line in handle if line.startswith("cell ")}
+            with open(path) as handle:
+                listed = {line.split()[1] for line in handle if line.startswith("cell ")}
         except OSError as error:
-            raise Unreadable(f"cannot read {arguments.used}: {error}")
-        if not used:
-            raise Unreadable(f"{arguments.used} lists no rewired cell")
+            raise Unreadable(f"cannot read {path}: {error}")
+        if not listed:
+            raise Unreadable(f"{path} lists no rewired cell")
+        used |= listed
     in_use = []
     wanted = sorted(masters + [tie_master])
     centres = {}
@@ -358,7 +359,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--config", nargs="+", required=True, help="the level's layout settings")
     parser.add_argument("--out", help="report to write; the summary is printed")
-    parser.add_argument("--used", help="changes list of a metal-only stage, whose rewired spares are in use")
+    parser.add_argument("--used", action="append",
+                        help="changes list of a metal-only stage, whose rewired spares are in use (repeatable)")
     arguments = parser.parse_args()
 
     try:

@@ -3,8 +3,10 @@
 # ---------------------------------------------------------------------------
 
 SPARE_CHECK    = python3 scripts/spare_cells.py --lef $(OWN_LEFS) --config $(FLOW_CONFIG)
-# At an ECO level the spares that the metal-only stage rewired are in use.
-SPARE_USED     = $(if $(ECO),--used $(FLOW_DIR)/$(FINAL_STAGE)_changes.txt)
+# At an ECO level the spares that its metal-only stage and those of the revisions before it rewired
+# are in use.
+SPARE_USED     = $(if $(ECO),--used $(FLOW_DIR)/$(FINAL_STAGE)_changes.txt) \
+                 $(if $(ECO_PREVIOUS),--used $(FROZEN_FLOW_DIR)/$(FROZEN_STAGE)_changes.txt)
 REVISION_CHECK = python3 scripts/revision_cells.py --lef $(OWN_LEFS) --config $(FLOW_CONFIG)
 
 .PHONY: spare-cells spare-cells-fault revision-cells revision-cells-fault

@@ -630,6 +630,11 @@ def abort_cases():
     emit(Case("fill_b", "fill_a's geometry at new source and destination bases", regs,
               textured_plane(64, 48, rng), rng, estimator=fill_a.estimator))
 
+    # One short row, whose only write response is raced by an ABORT and which
+    # then runs again without a reset
+    emit(manual_case("race_last", "12x1 row, ABORT raced with its write response", 59,
+                     (32, 16), (12, 1), angle(20)))
+
 
 def reset_cases():
     ALLOCATOR.restart()

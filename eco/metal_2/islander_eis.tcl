@@ -1,0 +1,26 @@
+# ---------------------------------------------------------------------------
+# islander_eis.tcl : metal revision 2 of the base block
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- pass completion flag
+# The packer's pass_done flop takes D AND NOT aborting, so that an abort which meets the last
+# write response leaves the flag clear behind the closed packer gate. D is the released net and
+# keeps its driver, and not aborting is the aborting flop's own QN net, which lies beside the
+# packer's flop. NAND2 and then INV give the product.
+# For metal revision 2, bit 0 of the revision goes back to its low tie cell and bit 1 to its high one.
+set rewiring {
+  {net     metal2_pass_done_inverted}
+  {net     metal2_pass_done_next}
+  {connect spare_g29_nand2x1/A               u_output_packer._2029_}
+  {connect spare_g29_nand2x1/B               u_pass_controller._02_}
+  {connect spare_g29_nand2x1/Y               metal2_pass_done_inverted}
+  {connect spare_g29_invx2/A                 metal2_pass_done_inverted}
+  {connect spare_g29_invx2/Y                 metal2_pass_done_next}
+  {connect u_output_packer.pass_done$_SDFF_PP0_/D metal2_pass_done_next}
+
+  {move    u_config_registers.u_revision_cells.u_bit0_high/H u_config_registers.u_revision_cells.u_bit0_low/L}
+  {move    u_config_registers.u_revision_cells.u_bit1_low/L u_config_registers.u_revision_cells.u_bit1_high/H}
+}
+
+# The change stays on M1 to M5, as metal revision 1's does. M6 and up keep the start's wires.
+set rewiring_top_layer M5

@@ -38,7 +38,10 @@ specification, with short simulations against the model, which gave FR-1 to
 FR-3, and the plan of metal revision 1 (specification section 15) was read
 twice in turn, which gave MR-1 to MR-7. R9-1 comes from release 2.0's own
 notes. The plan of the 1.2 GHz speed grade (specification section 16) was
-read against release 2.1, which gave SG-1 to SG-5.
+read against release 2.1, which gave SG-1 to SG-5. A fault of the released
+blocks of releases 2.1 and 3.0, found by a short simulation at the ports,
+gave AR-1, and the change of release 3.1 (specification section 17) covers
+it.
 Each finding below gives its failing case, its severity, the fix now in
 the specification or the reason for none, and the bench run, model or layout
 run that covers it. Run names are the testbench's plusargs.
@@ -812,3 +815,20 @@ The findings and their cover are listed below.
      - Base-layer revisions count the layouts of the block's family, so the
        next respin of any level takes 4.
      - The interface's ID table (interface section 2).
+   * - AR-1
+     - A 12 x 1 pass with its write response held, an ABORT, and the
+       response released so that its handshake falls on the edge at which
+       ``ABORTING`` rises. The pass ends ABORTED, and the same pass started
+       again without a reset ends with DONE within a few cycles, with no
+       read, write or write response. The packer's ``pass_done`` is set
+       from the old ``finishing`` at the edge that clears it, and the
+       abort's completion closes the packer gate with the flag set.
+     - serious
+     - The flag's next state is ANDed with the complement of ``aborting``,
+       in metal alone on spare gates, at all three levels (metal revision 2
+       at 1.06 GHz, metal revision 1 at the grade). Two assertions hold
+       every completion, error and idle flag of the front and packer units
+       clear while their gate is closed.
+     - The ``abort`` run's race over 21 spacings on ``race_last``, with the
+       same pass run again after each, and ``make abort-race-fault``, in
+       which the start level's RTL fails it at one spacing at each level.

@@ -652,3 +652,43 @@ The scaled estimate of specification section 16.4 gives 3.39% on VDD at
 puts it at about 25 um, and the run at 25 um keeps both rails within 3%. The worst point of both rails lies under the tag
 SRAMs at the north edge, as at the base. The drop of the SoC grid itself
 adds to these figures.
+
+15 Release 3.1: abort at the last write response
+================================================
+
+Release 3.1 is metal revision 2 of both 1.06 GHz levels and metal revision 1
+of the grade, each made in the metal layers alone (specification section 17).
+``ID`` reads 0x45495322 at ``islander_eis`` and ``islander_eis_l4`` and
+0x45495331 at the grade. An ABORT accepted at the edge that takes a pass's
+last write response leaves the next pass whole, where the blocks of releases
+2.1 and 3.0 can end the next pass with DONE without a read or a write. The
+change is two spare gates on the D pin of the packer's completion flag and
+the revision tie cells. No cell is added, removed, resized or moved, and
+every net that the change does not touch keeps its wires.
+
+The released blocks are the ECO levels ``islander_eis_metal2``,
+``islander_eis_l4_metal2`` and ``islander_eis_1200_metal1``, whose top
+module and GDS cell keep the names ``islander_eis``, ``islander_eis_l4``
+and ``islander_eis_1200``. What changes against the block that each replaces
+(release 2.1 at 1.06 GHz, release 3.0 for the grade) is listed below.
+
+=====================  =============================================================
+view                   against the block replaced
+=====================  =============================================================
+GDS                    new file, the same cell name, outline and base layers
+LEF abstract           the same pins, shapes and obstructions (the grade's with the
+                       supply pins first in the file)
+constraints            unchanged
+Liberty, SS and FF     new files, with arcs within a few hundredths of a ps of the
+                       replaced block's
+netlist                new file, with two spare cells joined and the metal revision
+                       on its new tie cells
+SPEF                   new file
+=====================  =============================================================
+
+The pins, ports, modes, port budgets and register map except ``ID`` are
+unchanged. The clock tree and its wires are held, and ``make clock-compare``
+finds every sink within 1 ps of the replaced block's at SS and FF, so the
+clock reports and insertion figures of sections 13 and 14 stand. A top
+takes the new GDS, Liberty, netlist and extraction and keeps its floorplan,
+connections and clock balance.

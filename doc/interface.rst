@@ -96,14 +96,14 @@ into a shadow copy when ``CONTROL.START`` is accepted, so a write during a pass
 changes the register but not the pass. Bits that the table does not name read
 as zero and ignore writes. Indices 24 to 31 read as zero, and writes to them
 are accepted and ignored, as are writes to the read-only registers. The
-register map below is that of release 2.1, and the column "release" gives the
-release in which each register appeared. The grade of release 3.0 has the
-same map with ``ID`` 0x45495330.
+register map below is that of release 3.1 at the 1.06 GHz levels, and the
+column "release" gives the release in which each register appeared. The grade
+has the same map with ``ID`` 0x45495331.
 
 =====  ================  ====  =======  ==========  ===================================================
 index  name              type  release  reset       fields
 =====  ================  ====  =======  ==========  ===================================================
-0      ID                RO    1.0      0x45495321  bits 31:8 the block code 0x454953, bits 7:4 the
+0      ID                RO    1.0      0x45495322  bits 31:8 the block code 0x454953, bits 7:4 the
                                                     base-layer revision, bits 3:0 the metal revision
 1      CONTROL           WO    1.0      0           bit 0 START, bit 1 ABORT (write 1 to act),
                                                     reads as zero
@@ -154,10 +154,10 @@ The tile row that holds the plane's last row is also found modulo 4,096, so
 at a height of 4,100 tile row 0 fetches only its first four rows. The pass
 still ends with ``DONE``, and no AXI protocol error is made.
 
-``ID`` reads 0x45495321 at both levels of release 2.1 and 0x45495330 at the
-grade of release 3.0. Its metal revision is stepped by a change of the metal
+``ID`` reads 0x45495322 at both 1.06 GHz levels of release 3.1 and 0x45495331
+at its grade. Its metal revision is stepped by a change of the metal
 layers alone, and its base-layer revision by a new layout
-(:doc:`specification` sections 14 to 16). Releases before 2.0
+(:doc:`specification` sections 14 to 17). Releases before 2.0
 used bits 7:0 as one revision number. Each value of ``ID``, with the release
 in which it appeared, is given below.
 
@@ -169,6 +169,9 @@ release  ID          meaning
 2.0      0x45495320  base-layer revision 2, metal revision 0
 2.1      0x45495321  base-layer revision 2, metal revision 1
 3.0      0x45495330  base-layer revision 3, metal revision 0
+3.1      0x45495322  base-layer revision 2, metal revision 2, at both 1.06 GHz
+                     levels
+3.1      0x45495331  base-layer revision 3, metal revision 1, at the grade
 =======  ==========  =========================================================
 
 Base-layer revisions count the layouts of the block's family, not those of
@@ -218,7 +221,9 @@ Requests that meet on one resource are resolved as follows.
   ignored.
 * An ABORT in the cycle in which the pass completes is ignored, and the pass
   ends with DONE. A completion while ABORTING is set is ignored, and the pass
-  ends with ABORTED. An abort during the sweep of a pass completes once the
+  ends with ABORTED. Either ending leaves nothing behind, so the next START
+  runs a whole pass, with its reads and bursts, and sets DONE only after its
+  last write response. An abort during the sweep of a pass completes once the
   units are idle, and SWEEP stays set until the sweep ends.
 * ``ROLL_CTRL.RESTART`` takes effect on the next IMU beat, which starts the
   filter afresh. It clears the history.

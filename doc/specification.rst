@@ -1438,3 +1438,89 @@ The lanes' select paths have 97.4, 107.0 and 76.0 ps of margin at SS, and
 the bank clock pins arrive 17.2 ps after the operand registers on average.
 On the 25 um grid both rails stay within 3%, as the scaled estimate of
 section 16.4 gave, with the worst VDD point under the tag SRAM of quadrant 2.
+
+17 Abort at the last write response (release 3.1)
+==================================================
+
+Release 3.1 is metal revision 2 of both 1.06 GHz levels, made on metal
+revision 1, and metal revision 1 of the grade, made on release 3.0. Each is
+a change of the metal layers alone by the stage of section 14.4, with the
+same function at all three levels.
+
+17.1 Function
+-------------
+
+The packer's completion flag ``pass_done`` is a register behind the packer's
+root clock gate, set from ``finishing`` and a count of zero outstanding write
+responses. When an ABORT is accepted at the edge that takes the pass's last
+write response, the abort clears ``finishing`` one edge later, but that edge
+still sets the flag from the old ``finishing``. The abort completes at the
+same edge, ``BUSY`` and ``ABORTING`` fall, and the gate closes with the flag
+set. The next START opens the gate, and the pass controller takes the held
+flag as that pass's completion at the edge after the START, so the pass ends
+with DONE before its sweep, without a read or a write. Release 3.1 clears the
+flag's next state while ``aborting`` is set. A completion that meets the
+abort then ends it with ABORTED, as section 2 of :doc:`interface` allows, and
+nothing is left behind the gate.
+
+The pass controller and the registers take no other flag from a gated unit
+that could be held in this way. ``sweep_done``, ``rd_error`` and ``wr_error``
+are pulses that are cleared at the next edge, while their unit's gate is still
+open, and the idle signals are functions of counts that read idle whenever
+the gate is closed. Two assertions in the top check that ``sweep_done``,
+``rd_error`` and the prefetcher's idle signal are clear or idle while the
+front gate is closed, and ``pass_done``, ``wr_error`` and the packer's idle
+signal while the packer gate is closed.
+
+=============================  ======================  ======================
+item                           1.06 GHz levels         grade
+=============================  ======================  ======================
+``ID`` before                  0x45495321              0x45495330
+``ID`` in release 3.1          0x45495322              0x45495331
+metal revision                 1 to 2                  0 to 1
+``CAPABILITY``                 unchanged               unchanged
+=============================  ======================  ======================
+
+17.2 Change in metal
+--------------------
+
+The flag's flop takes its released next-state net ANDed with the complement
+of ``aborting``, which is the QN net of the ``aborting`` flop beside it. A
+spare NAND2 takes the two nets and a spare inverter drives the flop's D pin.
+The released net keeps its driver and its other loads. The cells of the
+change are listed below (``eco/metal_2/LEVEL.tcl`` and
+``grade_1200/metal_1/islander_eis_1200.tcl`` name each one).
+
+==================  ==================  ==========================================
+level               cells               revision cells
+==================  ==================  ==========================================
+``islander_eis``    ``spare_g29``       bit 0 back to ``u_bit0_low``, bit 1 to
+                    NAND2x1 and INVx2   ``u_bit1_high``
+``islander_eis_l4`` ``spare_g22``       bit 0 back to ``u_bit0_low``, bit 1 to
+                    NAND2x1 and INVx1   ``u_bit1_high``
+grade               ``spare_g29``       bit 0 to ``u_bit0_high``
+                    NAND2x1 and INVx1
+==================  ==================  ==========================================
+
+No cell is added, removed, resized or moved. The new wires use M1 to M5, and
+every other net keeps its wires exactly.
+
+17.3 ECO levels
+---------------
+
+Release 3.1 is built as the ECO levels ``islander_eis_metal2``,
+``islander_eis_l4_metal2`` and ``islander_eis_1200_metal1``. The first two
+start from the routed DEF of their metal revision 1 level, and the grade's
+from the routed DEF of release 3.0. The top module and GDS cell keep the
+level's name. The change is held as two patches in ``eco/metal_2/`` and in
+``grade_1200/metal_1/``, applied after every patch of the level's earlier
+revisions to a copy of ``rtl/`` and ``tb/``. ``1_rtl.patch`` holds the flag's
+change, the two assertions and the revision cells, and ``2_bench.patch`` the
+expected ``ID`` and the abort race of the ``abort`` run, on the case
+``race_last`` (a 12 x 1 output row at 20 degrees over a 32 x 16 source). The
+race is swept over 21 spacings between the ABORT and the release of the
+write response, one clk edge apart, each ABORT starting at the same phase of
+``ring_clk`` against ``clk``. After each race the same pass runs again
+without a reset and must read its tiles, write its burst and end with DONE.
+``make abort-race-fault`` runs the patched bench on the start level's RTL,
+where the race fails at one spacing.

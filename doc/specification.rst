@@ -1491,16 +1491,16 @@ The released net keeps its driver and its other loads. The cells of the
 change are listed below (``eco/metal_2/LEVEL.tcl`` and
 ``grade_1200/metal_1/islander_eis_1200.tcl`` name each one).
 
-==================  ==================  ==========================================
-level               cells               revision cells
-==================  ==================  ==========================================
-``islander_eis``    ``spare_g29``       bit 0 back to ``u_bit0_low``, bit 1 to
-                    NAND2x1 and INVx2   ``u_bit1_high``
-``islander_eis_l4`` ``spare_g22``       bit 0 back to ``u_bit0_low``, bit 1 to
-                    NAND2x1 and INVx1   ``u_bit1_high``
-grade               ``spare_g29``       bit 0 to ``u_bit0_high``
-                    NAND2x1 and INVx1
-==================  ==================  ==========================================
+=====================  ===================  ========================================
+level                  cells                revision cells
+=====================  ===================  ========================================
+``islander_eis``       ``spare_g29``        bit 0 back to ``u_bit0_low``, bit 1 to
+                       NAND2x1 and INVx2    ``u_bit1_high``
+``islander_eis_l4``    ``spare_g22``        bit 0 back to ``u_bit0_low``, bit 1 to
+                       NAND2x1 and INVx1    ``u_bit1_high``
+grade                  ``spare_g29``        bit 0 to ``u_bit0_high``
+                       NAND2x1 and INVx1
+=====================  ===================  ========================================
 
 No cell is added, removed, resized or moved. The new wires use M1 to M5, and
 every other net keeps its wires exactly.

@@ -25,6 +25,10 @@ that make still rebuilds release 2.0 from its frozen RTL and scripts.
 Release 3.0 adds a third level, the 1.2 GHz speed grade, laid out anew from
 a copy that takes release 2.1's patches and its own, so that every earlier
 level still builds from the same checkout.
+Release 3.1 is a metal revision of every delivered level, made in metal
+alone on the routed databases of releases 2.1 and 3.0, with its change as a
+patch after theirs, so that those releases still build from the same
+checkout.
 
 A release that main no longer builds is built from its commit: check out the
 commit named in the table and run the release run's commands given in its
@@ -40,7 +44,8 @@ The table lists every release, newest first.
 =======  ===========  ============  ==========================  ==========
 release  built        record        run record                  date
 =======  ===========  ============  ==========================  ==========
-3.0      ``be39b59``  see below     ``runs/release_3_0.rst``    2026-12-23
+3.1      ``7de98ef``  see below     ``runs/release_3_1.rst``    2026-12-23
+3.0      ``be39b59``  ``a814d1e``   ``runs/release_3_0.rst``    2026-12-23
 2.1      ``806b4a3``  ``2a4834e``   ``runs/release_2_1.rst``    2026-12-23
 2.0      ``49ef6e8``  ``a2bd530``   ``runs/release_2_0.rst``    2026-12-22
 1.3      ``b2aafc2``  ``f69d41e``   ``runs/release_1_3.rst``    2026-12-22
@@ -50,13 +55,29 @@ release  built        record        run record                  date
 =======  ===========  ============  ==========================  ==========
 
 The record commit of the newest release is the commit that adds its run
-record, which ``git log --diff-filter=A -- runs/release_3_0.rst`` names. It
+record, which ``git log --diff-filter=A -- runs/release_3_1.rst`` names. It
 is written into this table by the next release.
 
 2 Changes
 =========
 
-2.1 Release 3.0
+2.1 Release 3.1
+---------------
+
+Metal revision 2 of ``islander_eis`` and ``islander_eis_l4`` (``ID``
+0x45495322) and metal revision 1 of the grade (``ID`` 0x45495331), built as
+the ECO levels ``islander_eis_metal2``, ``islander_eis_l4_metal2`` and
+``islander_eis_1200_metal1`` (specification section 17). An ABORT accepted
+at the edge that takes a pass's last write response left the packer's
+completion flag set behind its closed clock gate, and the next pass ended
+with DONE without a read or a write. The flag now takes its next state ANDed
+with the complement of ``aborting``, through two spare gates at each level.
+The ``abort`` run sweeps the race over 21 spacings and runs the pass again
+after each (``doc/design_review.rst`` AR-1). The size check of the base's
+limits holds the 100,000 cells that the README gives. Releases 2.1 and 3.0
+rebuild equal in the release checkout.
+
+2.2 Release 3.0
 ---------------
 
 The 1.2 GHz speed grade ``islander_eis_1200`` (specification section 16), a
@@ -75,7 +96,7 @@ SoC grid keeps both rails within 3% (``doc/design_review.rst`` SG-1 to
 SG-5). The levels of release 2.1 are unchanged and rebuild equal in the
 release checkout.
 
-2.2 Release 2.1
+2.3 Release 2.1
 ---------------
 
 Metal revision 1 on the base layers of release 2.0, at both levels
@@ -94,7 +115,7 @@ state the reset entry per domain, the lane range and the frame limits
 (``doc/design_review.rst`` FR-1 to FR-3, MR-1 to MR-7 and R9-1). The metal
 trial's files left main and build from commit ``a2bd530``.
 
-2.3 Release 2.0
+2.4 Release 2.0
 ---------------
 
 A new base-layer revision of both levels (specification section 14). The
@@ -112,7 +133,7 @@ has a bench of its own, and the cases added for the four-lane survivors
 assert that they reach their conditions (``doc/design_review.rst`` R8-1 to
 R8-5 and RS-1 to RS-5). The ECO levels of release 1.3 left main.
 
-2.4 Release 1.3
+2.5 Release 1.3
 ---------------
 
 A functional ECO on both released blocks of release 1.2. The read-only
@@ -132,7 +153,7 @@ clock insertion are those of release 1.2; the Liberty, netlist, extraction
 and GDS change (``doc/integration.rst`` section 11, ``doc/design_review.rst``
 R7-1 to R7-4 and CAP-1 to CAP-7).
 
-2.5 Release 1.2
+2.6 Release 1.2
 ---------------
 
 A release of two levels from the same frozen RTL. The base ``islander_eis``
@@ -146,7 +167,7 @@ stage stops on any unexpected warning of the merge, and the setup loss from
 release 1.0 to 1.1 is traced to one input path (``doc/design_review.rst``,
 R6-1 to R6-3, and DV-1 to DV-5 for the derivative's plan).
 
-2.6 Release 1.1
+2.7 Release 1.1
 ---------------
 
 A recovery release with the RTL unchanged. The scan chains are ordered by the
@@ -161,7 +182,7 @@ by commits in this log, and the hold section of the clock report explains why
 its func and shift figures agree and adds the scan hops alone
 (``doc/design_review.rst``, R5-1 to R5-3).
 
-2.7 Release 1.0
+2.8 Release 1.0
 ---------------
 
 First release. The routed block, its hand-off views, clock report and view

@@ -528,3 +528,59 @@ in CI. It runs the sign-off command's design and bench checks on the patched
 copy, the flow through placement with its checks, the floorplan check and its
 fault case, the equivalence proof of the placed netlist, the early sign-off
 on the placed DEF, and the four fault cases of section 7.3.
+
+8 Release 3.1: abort at the last write response
+===============================================
+
+The ECO levels of release 3.1 run their start level's bench with one more
+patch each, ``eco/metal_2/2_bench.patch`` at 1.06 GHz and
+``grade_1200/metal_1/2_bench.patch`` at the grade (specification section
+17.3). It expects ``ID`` 0x45495322 or 0x45495331 and adds the abort race to
+the ``abort`` run. No check is removed or changed.
+
+8.1 Abort race
+--------------
+
+The race runs on ``race_last``, a 12 x 1 output row at 20 degrees with manual
+roll over a 32 x 16 source, with reads and write responses answered at once.
+A gate of the bench between the memory model and the block holds the write
+response. Each race starts on a ``ring_clk`` edge that lies at the same
+phase of ``clk`` as the first race's, within 7 ps, so that the ABORT's
+crossing into clk takes the same number of edges every time. The ABORT
+packet leaves on the next ring edge, and the response is released a quarter
+period after edge ``spacing - 1``, counted from the starting edge. The sweep
+takes 21 spacings one edge apart, centred on 94 ns. Each race must end with
+STATUS 0x48 or 0xC0, with the handshake on the intended edge, every read
+beat taken, one burst and one response, and the output word written. The
+same pass then runs again without a reset and must do the same and end with
+0x48. The run fails unless at least one race ended each way. Every message
+of the race starts with "abort race: spacing N".
+
+The race sees 9 endings with DONE and 12 with ABORTED at every level, and
+the first ABORTED spacing is 99 at 1.06 GHz and 112 at the grade. On the
+start levels' RTL the spacing after it fails, because the next pass ends at
+once (``make abort-race-fault``, ``runs/eco_3_abort_race.rst``). The phase
+alignment depends on the two clock periods, which give a repeating phase at
+0.943 and 0.833 ns. At a period whose phases never repeat within 2,000 ring
+edges the run fails with "abort race: no ring edge".
+
+8.2 Gated flags
+---------------
+
+Two assertions of the patched RTL check in every run that ``sweep_done``
+and ``rd_error`` are low and the prefetcher idle while the front gate is
+closed, and that ``pass_done`` and ``wr_error`` are low and the packer idle
+while the packer gate is closed. On the start levels' RTL with the
+assertions alone added, the abort run stops on ``packer_flags_clear`` at the
+race that leaves the flag set. The mutants do not reach them, because the sign-off
+command's mutants run the bench with the assertions left out.
+
+8.3 Mutants and coverage
+------------------------
+
+The draws of the three ECO levels are those of their start levels, with the
+same survivors (sections 2 and 7): 27 of 30 and 20 of 20 at
+``islander_eis_metal2``, 30 of 30 and 20 of 20 at ``islander_eis_l4_metal2``
+and 29 of 30 and 20 of 20 at ``islander_eis_1200_metal1``. The bench covers
+99.17% of lines and 98.63% of branches at three lanes and 99.16% and 98.61%
+at four.

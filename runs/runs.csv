@@ -52,3 +52,9 @@ grade_1_placement,RTL 2.1 LANES 3 grade patch,11_eco,26.1,0.0,3.3,0,0,10451.7,56
 grade_2_signoff,RTL 2.1 LANES 3 grade patch,11_eco,26.1,0.0,3.3,0,0,10451.7,56.1,SIGNOFF PASS with --record (29 passed); mutants 29 of 30 and 19 of 20
 grade_3_mutants,RTL 2.1 LANES 3 grade patch,11_eco,26.1,0.0,3.3,0,0,10451.7,56.1,bench and mutants only: two stress passes added; mutants 29 of 30 and 20 of 20; mutant 12 survives
 release_3_0,RTL 2.1 LANES 3 grade patch,11_eco,26.1,0.0,3.3,0,0,10451.7,56.1,grade: SIGNOFF PASS with --release (30 passed: record included); own scripts pass (38); release 2.0 and 2.1 rebuilt equal; built commit be39b59
+eco_3_abort_race,RTL 2.1 LANES 3 metal 2 patch,13_metal2,27.7,0.0,6.2,0,0,10317.9,55.8,metal-only stage on metal revision 1: 9 nets routed; flow slack equal to the start; recorded partial sign-off (10 checks) passes
+eco_3_abort_race,RTL 2.1 LANES 4 metal 2 patch,13_metal2,19.3,0.0,5.6,0,0,11149.1,55.8,metal-only stage on metal revision 1: 9 nets routed; flow slack equal to the start; recorded partial sign-off (10 checks) passes
+eco_3_abort_race,RTL 2.1 LANES 3 grade and metal 1 patches,12_metal1,21.1,0.0,5.8,0,0,10451.7,56.1,metal-only stage on release 3.0: 7 nets routed; flow slack equal to the start; recorded partial sign-off (10 checks) passes
+release_3_1,RTL 2.1 LANES 3 metal 2 patch,13_metal2,39.9,0.0,1.9,0,0,10317.9,55.8,islander_eis_metal2: SIGNOFF PASS with --release (31 passed); own scripts pass (48); releases 2.0 and 2.1 rebuilt equal; built commit 7de98ef
+release_3_1,RTL 2.1 LANES 4 metal 2 patch,13_metal2,32.1,0.0,2.3,0,0,11149.1,55.8,islander_eis_l4_metal2: SIGNOFF PASS with --release (31 passed); own scripts pass (43); releases 2.0 and 2.1 rebuilt equal; built commit 7de98ef
+release_3_1,RTL 2.1 LANES 3 grade and metal 1 patches,12_metal1,26.1,0.0,3.3,0,0,10451.7,56.1,islander_eis_1200_metal1: SIGNOFF PASS with --release (31 passed); own scripts pass (44); release 3.0 rebuilt equal; built commit 7de98ef

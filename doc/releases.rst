@@ -10,7 +10,7 @@ A release of Islander-EIS is the routed block that one ``make signoff`` run with
 the sign-off command's release bars built from a clean checkout. Each release
 is named here by two commits: the commit that the release run built, and the
 commit that adds the run's record to ``runs/``. The two differ only in
-``runs/``, ``doc/`` and ``README.rst``, which the build does not read, so
+``runs/``, ``doc/`` and the README files, which the build does not read, so
 either one rebuilds the same block. Git tags may exist in a working copy, but
 nothing in the repository depends on them.
 
